@@ -39,10 +39,9 @@ module ktls_align
 
   // checkpoints
   output logic                 checkpoint_read,
-  output logic [7:0]           checkpoint_read_address,
+  output logic [7:0]           checkpoint_address,
   input  logic [127:0]         checkpoint_read_data,
   output logic                 checkpoint_write,
-  output logic [7:0]           checkpoint_write_address,
   output logic [127:0]         checkpoint_write_accumulator,
   output logic [63:0]          checkpoint_write_meta,
 
@@ -71,7 +70,6 @@ module ktls_align
   logic [1:0]    step;
   logic          setup_done;
   logic          stream;
-  logic [63:0]   descriptor;
   logic          segment_error;
   logic          keystream_held;
   logic          cleared;
@@ -199,11 +197,24 @@ module ktls_align
   logic         issue_stream;
   logic [127:0] issue_data;
   logic [1:0]   settled;
+  logic [1:0]   idle_seen;
+  logic         accepted;
+  logic         accepted_stream;
 
   assign op_free = !op_valid;
 
+  // a stream is settled when the ghash unit was idle on it a cycle ago and no
+  // op of it was accepted since or waits in the register; stream_idle comes
+  // through the ghash unit's own select fanout, so it is registered first
+  always_ff @(posedge clk) begin
+    idle_seen <= stream_idle;
+    accepted <= op_valid && op_ready;
+    accepted_stream <= op_stream;
+  end
+
   for (genvar i = 0; i < 2; i++) begin : g_settled
-    assign settled[i] = stream_idle[i] && !(op_valid && op_stream == 1'(i));
+    assign settled[i] = idle_seen[i] && !(op_valid && op_stream == 1'(i)) &&
+                        !(accepted && accepted_stream == 1'(i));
   end
 
   // unit sequencing
@@ -213,6 +224,7 @@ module ktls_align
   logic fold_pending;
   logic multiply;
   logic needs_keystream;
+  logic waits_settled;
   logic unit_ready;
   logic main;
   logic fire;
@@ -264,11 +276,11 @@ module ktls_align
   end
 
   assign main = unit_valid && !setup_pending && !release_held && !clear_pending && !fold_pending;
+  assign waits_settled = (unit.kind == UNIT_TAG && unit.j0) || (unit.kind == UNIT_END && save);
   assign unit_ready = (!byte_unit || source_valid) &&
                       (!needs_keystream || keystream_valid) &&
-                      (!(unit.kind == UNIT_TAG && unit.j0) || settled[stream]) &&
                       (!multiply || op_free) &&
-                      (!(unit.kind == UNIT_END && save) || settled[stream]);
+                      (!waits_settled || settled[stream]);
 
   assign unit_advance = fire;
   assign keystream_pop = (unit_valid && !setup_pending && release_held) ||
@@ -280,11 +292,11 @@ module ktls_align
   assign beat_valid = main && pushes && unit_ready;
   assign beat_data = error_now ? 128'b0 : assembled | lanes_out;
   assign beat_last = unit.segment_last;
-  assign beat_user = error_now ? {descriptor[63:2], KIND_ERROR} : descriptor;
+  assign beat_user = error_now ? {context_now.descriptor[63:2], KIND_ERROR} : context_now.descriptor;
 
-  assign checkpoint_read_address = context_now.reload_address;
+  // the address follows the unit, so the sram address never waits for fire
+  assign checkpoint_address = unit.kind == UNIT_END ? context_now.save_address : context_now.reload_address;
   assign checkpoint_write = fire && unit.kind == UNIT_END && save;
-  assign checkpoint_write_address = context_now.save_address;
   assign checkpoint_write_accumulator = context_now.save_tag ? tag : y_now;
   assign checkpoint_write_meta = context_now.save_meta;
 
@@ -294,7 +306,7 @@ module ktls_align
   always_ff @(posedge clk) begin
     error_event <= '0;
     if (fire && unit.error && !segment_error) begin
-      error_event[unit.error_code] <= 1'b1;
+      error_event[unit.header_error ? ERROR_HEADER_BAD : ERROR_LENGTH_MISMATCH] <= 1'b1;
     end
   end
 
@@ -314,7 +326,6 @@ module ktls_align
         case (step)
           STEP_START: begin
             stream <= context_now.stream;
-            descriptor <= context_now.descriptor;
             segment_error <= context_now.start_error;
             block_pending <= 1'b0;
             if (context_now.ready && (context_now.start_error || op_free)) begin

@@ -42,7 +42,19 @@ module ktls_egress
     if (reset) begin
       out_tvalid <= 1'b0;
       skid_valid <= 1'b0;
+      out_tkeep <= '0;
+      out_tlast <= 1'b0;
     end else begin
+      // keep and last load only with a beat, so these two control outputs are
+      // known from reset on
+      if (accept && (!out_tvalid || send)) begin
+        out_tkeep <= beat_keep;
+        out_tlast <= beat_last;
+      end else if (send) begin
+        out_tkeep <= skid_keep;
+        out_tlast <= skid_last;
+      end
+
       if (accept && out_tvalid && !send) begin
         skid_valid <= 1'b1;
       end else if (send) begin
@@ -57,14 +69,12 @@ module ktls_egress
     end
   end
 
-  // the data registers load from their own state only, so the late accept
-  // reaches just the two valid flags; a beat left in an empty slot is
-  // never marked valid
+  // the wide data registers load from their own state only, so the late
+  // accept reaches just the valid flags, keep and last; a beat left in an
+  // empty slot is never marked valid
   always_ff @(posedge clk) begin
     if (!out_tvalid || send) begin
       out_tdata <= skid_valid ? skid_data : beat_data;
-      out_tkeep <= skid_valid ? skid_keep : beat_keep;
-      out_tlast <= skid_valid ? skid_last : beat_last;
       out_tuser <= skid_valid ? skid_user : beat_user;
     end
 

@@ -19,8 +19,10 @@ package ktls_pkg;
   localparam logic [1:0] KIND_RETRANSMIT_CONTEXT = 2'd3;
   localparam logic [1:0] KIND_ERROR = 2'd3;
 
-  // ring tag: keystream buffer entry, and a flag for the hash key block on top
-  localparam int KEYSTREAM_DEPTH = 8;
+  // keystream buffer: a block for each ring slot and two finished ones,
+  // rounded up to a power of two; the ring tag carries the entry and, on top,
+  // a flag for the hash key block
+  localparam int KEYSTREAM_DEPTH = 1 << $clog2(ROUND_STAGES + 2);
   localparam int KEYSTREAM_INDEX_BITS = $clog2(KEYSTREAM_DEPTH);
   localparam int RING_TAG_WIDTH = KEYSTREAM_INDEX_BITS + 1;
 
@@ -32,7 +34,7 @@ package ktls_pkg;
   localparam logic [2:0] UNIT_ZERO = 3'd4;
   localparam logic [2:0] UNIT_END = 3'd5;
 
-  localparam int UNIT_QUEUE_DEPTH = 16;
+  localparam int UNIT_QUEUE_DEPTH = 8;
 
   typedef struct packed {
     logic [2:0]  kind;
@@ -50,7 +52,7 @@ package ktls_pkg;
     logic        beat_last;
     logic        segment_last;
     logic        error;
-    logic [2:0]  error_code;
+    logic        header_error;
     logic        context_index;
   } unit_t;
 

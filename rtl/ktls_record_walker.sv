@@ -10,6 +10,8 @@ module ktls_record_walker
   input  logic [15:0]  start_gap,
   input  logic [14:0]  start_offset,
   input  logic [15:0]  start_size,
+  input  logic [15:0]  start_payload_left,
+  input  logic [14:0]  start_tag_left,
   input  logic         start_hash,
   input  logic         start_check,
   input  logic         start_skip,
@@ -76,12 +78,13 @@ module ktls_record_walker
   logic [4:0] gap_bytes;
   logic [4:0] source_bytes;
   logic       source_present;
+  logic       beat_done;
   logic [4:0] available;
 
   assign keep_bytes = beat_count;
   assign gap_bytes = gap_short ? gap_remaining[4:0] : 5'd16;
   assign source_bytes = in_gap ? gap_bytes : keep_bytes;
-  assign source_present = in_gap || beat_valid;
+  assign source_present = in_gap || (beat_valid && !beat_done);
   assign available = source_bytes - {1'b0, lane};
 
   // stated length of a retransmitted segment, checked as each beat starts
@@ -98,6 +101,8 @@ module ktls_record_walker
   logic       region_large;
   logic [4:0] region_bound;
   logic [4:0] boundary;
+  logic [5:0] region_reach;
+  logic [5:0] block_reach;
   logic       ends_beat;
   logic [4:0] count;
 
@@ -106,33 +111,47 @@ module ktls_record_walker
   assign region_large = region_left[14:5] != 10'd0 || region_left[4:0] > 5'd16;
   assign region_bound = region_large ? 5'd16 : region_left[4:0];
   assign boundary = (region == REGION_PAYLOAD && block_left < region_bound) ? block_left : region_bound;
-  assign ends_beat = (region_large || available <= region_left[4:0]) &&
-                     (region != REGION_PAYLOAD || available <= block_left);
+
+  // the beat ends in this unit when the rest of it fits in the region and
+  // the block; the lane is added to the limits, not taken from the beat, so
+  // the compares do not wait for the source mux
+  assign region_reach = {1'b0, region_left[4:0]} + {2'b0, lane};
+  assign block_reach = {1'b0, block_left} + {2'b0, lane};
+  assign ends_beat = (region_large || {1'b0, source_bytes} <= region_reach) &&
+                     (region != REGION_PAYLOAD || {1'b0, source_bytes} <= block_reach);
   assign count = ends_beat ? available : boundary;
 
   // header bytes in this unit
-  // a header unit always runs to the end of the header or of the beat, so a
-  // header byte is present when its lane holds data, without waiting for count
+  // a header unit runs to the end of the header or of the beat, so a header
+  // byte is present when its lane holds data; type and version are compared
+  // in every lane and only the results are selected
   logic [4:0]  header_present;
-  logic [7:0]  header_byte [5];
+  logic [3:0]  header_lane [5];
+  logic [15:0] lane_is_type;
+  logic [15:0] lane_is_version;
   logic [7:0]  high_now;
   logic [15:0] length_field;
   logic        header_bad;
 
-  for (genvar h = 0; h < 5; h++) begin : g_header
-    logic [4:0] header_lane;
-
-    assign header_lane = {1'b0, lane} + 5'(h) - {2'b0, offset[2:0]};
-    assign header_present[h] = region == REGION_HEADER && offset[2:0] <= 3'(h) && header_lane < source_bytes;
-    assign header_byte[h] = beat_data[8*header_lane[3:0] +: 8];
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    assign lane_is_type[i] = beat_data[8*i +: 8] == 8'h17;
+    assign lane_is_version[i] = beat_data[8*i +: 8] == 8'h03;
   end
 
-  assign high_now = header_present[3] ? header_byte[3] : high;
-  assign length_field = {high_now, header_byte[4]};
+  for (genvar h = 0; h < 5; h++) begin : g_header
+    logic [4:0] position;
+
+    assign position = {1'b0, lane} + 5'(h) - {2'b0, offset[2:0]};
+    assign header_present[h] = region == REGION_HEADER && offset[2:0] <= 3'(h) && position < source_bytes;
+    assign header_lane[h] = position[3:0];
+  end
+
+  assign high_now = header_present[3] ? beat_data[8*header_lane[3] +: 8] : high;
+  assign length_field = {high_now, beat_data[8*header_lane[4] +: 8]};
   assign header_bad = check &&
-                      ((header_present[0] && header_byte[0] != 8'h17) ||
-                       (header_present[1] && header_byte[1] != 8'h03) ||
-                       (header_present[2] && header_byte[2] != 8'h03) ||
+                      ((header_present[0] && !lane_is_type[header_lane[0]]) ||
+                       (header_present[1] && !lane_is_version[header_lane[1]]) ||
+                       (header_present[2] && !lane_is_version[header_lane[2]]) ||
                        (header_present[4] && (length_field < 16'd17 || length_field > 16'd16640)));
 
   // unit
@@ -144,9 +163,10 @@ module ktls_record_walker
   logic region_done;
   logic fire;
   logic byte_step;
+  logic beat_end;
 
   assign error_unit = !skipping && (length_bad || header_bad);
-  assign zero_unit = skipping || length_bad || available == 5'd0;
+  assign zero_unit = skipping || length_bad || source_bytes == {1'b0, lane};
   assign region_done = {10'b0, count} == region_left;
 
   always_comb begin
@@ -172,13 +192,12 @@ module ktls_record_walker
       unit.beat_last = 1'b1;
       unit.segment_last = !in_gap && beat_last;
       unit.error = error_unit;
-      unit.error_code = 3'(ERROR_LENGTH_MISMATCH);
     end else begin
       unit.count = count;
       unit.beat_last = ends_beat;
       unit.segment_last = ends_beat && !in_gap && beat_last;
       unit.error = error_unit;
-      unit.error_code = 3'(ERROR_HEADER_BAD);
+      unit.header_error = 1'b1;
       case (region)
         REGION_HEADER: begin
           unit.kind = UNIT_HEADER;
@@ -207,18 +226,27 @@ module ktls_record_walker
   assign unit_valid = active && (pending_length || finishing || source_present);
   assign fire = unit_valid && unit_space && fifo_space;
   assign byte_step = fire && !pending_length && !finishing;
-  assign beat_pop = byte_step && (zero_unit || ends_beat) && !in_gap;
+  assign beat_end = byte_step && (zero_unit || ends_beat) && !in_gap;
+
+  // the intake beat is popped from a register a cycle after its last unit,
+  // which keeps the unit decode off the intake and fifo enables; the walker
+  // skips that cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_done <= 1'b0;
+    end else begin
+      beat_done <= beat_end;
+    end
+  end
+
+  assign beat_pop = beat_done;
   assign busy = active;
   assign ending = fire && !pending_length && finishing && !pending_j0;
 
   // walk state
-  logic [15:0] start_payload_left;
-  logic [14:0] start_tag_left;
   logic [14:0] payload_bytes;
 
-  assign start_payload_left = {1'b0, start_size[14:0]} - {1'b0, start_offset} - 16'd16;
-  assign start_tag_left = start_size[14:0] - start_offset;
-  assign payload_bytes = (size_known ? size : length_field[14:0] + 15'd5) - 15'd21;
+  assign payload_bytes = size_known ? size - 15'd21 : length_field[14:0] - 15'd16;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -327,7 +355,7 @@ module ktls_record_walker
           end
         end
 
-        if (beat_pop) begin
+        if (beat_end) begin
           bytes <= bytes + 17'(keep_bytes);
           length_remaining <= length_remaining - 17'(keep_bytes);
           length_small <= length_remaining - 17'(keep_bytes) <= 17'd16;

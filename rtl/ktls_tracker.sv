@@ -51,10 +51,9 @@ module ktls_tracker
 
   // checkpoints, saved and reloaded by the alignment unit
   input  logic                      checkpoint_read,
-  input  logic [7:0]                checkpoint_read_address,
+  input  logic [7:0]                checkpoint_address,
   output logic [127:0]              checkpoint_read_data,
   input  logic                      checkpoint_write,
-  input  logic [7:0]                checkpoint_write_address,
   input  logic [127:0]              checkpoint_write_accumulator,
   input  logic [63:0]               checkpoint_write_meta,
 
@@ -105,9 +104,6 @@ module ktls_tracker
   logic [2:0]   state_slot;
   logic         state_fresh_far;
 
-  assign state_base = key_context[slot].counter_base;
-  assign state_number = key_context[slot].record_number;
-
   ktls_sram_64x256 u_conn_sram (
     .clk        (clk),
     .enable     (conn_enable),
@@ -129,17 +125,19 @@ module ktls_tracker
   logic [7:0]   invalidate_address;
 
   // the alignment unit never touches a checkpoint while the tracker searches
-  // or invalidates, because both wait for an idle engine
+  // or invalidates, because both wait for an idle engine, so the address and
+  // data follow the tracker state and only the enables see the unit's fire
   assign meta_enable = checkpoint_write || search_read || invalidate;
   assign meta_write = checkpoint_write || invalidate;
-  assign meta_address = checkpoint_write ? checkpoint_write_address : invalidate ? invalidate_address : search_address;
-  assign meta_write_data = checkpoint_write ? checkpoint_write_meta : 64'b0;
+  assign meta_address = state == TRACK_INVALIDATE ? invalidate_address :
+                        state == TRACK_SEARCH ? search_address : checkpoint_address;
+  assign meta_write_data = state == TRACK_INVALIDATE ? 64'b0 : checkpoint_write_meta;
 
   ktls_sram_256x128 u_ckpt_acc_sram (
     .clk        (clk),
     .enable     (checkpoint_read || checkpoint_write),
     .write      (checkpoint_write),
-    .address    (checkpoint_write ? checkpoint_write_address : checkpoint_read_address),
+    .address    (checkpoint_address),
     .write_data (checkpoint_write_accumulator),
     .read_data  (checkpoint_read_data)
   );
@@ -182,6 +180,8 @@ module ktls_tracker
   assign segment_sequence = descriptor[63:32];
   assign slot_free = !slot_busy[0] || !slot_busy[1];
   assign free_slot = slot_busy[0];
+  assign state_base = key_context[slot].counter_base;
+  assign state_number = key_context[slot].record_number;
 
   // retransmission context
   logic        context_pending;
@@ -277,9 +277,12 @@ module ktls_tracker
   end
 
   // record of the segment
+  // a segment that does not start from its latest checkpoint moves its key
+  // context to the extended or stated record in EXTEND
   logic [63:0]  number;
   logic [127:0] base;
 
+  assign number = retransmit ? context_number : extended_number;
   assign base = state_base ^ nonce_position(state_number ^ number);
 
   // checkpoint search
@@ -289,7 +292,6 @@ module ktls_tracker
   logic [14:0] found_offset;
   logic [15:0] found_size;
   logic [2:0]  compare_slot;
-  logic [63:0] meta_register;
   logic        fresh_hit_register;
   logic        retransmit_match;
   logic [14:0] match_offset;
@@ -301,18 +303,15 @@ module ktls_tracker
   logic        fresh_hit;
   logic        retransmit_hit;
 
-  // the metadata is registered before the compares
+  // slot s - k is read at step k and compared on the sram output a cycle
+  // later, so its result is taken at step k + 2
   assign search_read = state == TRACK_SEARCH && search_step < 4'd8;
   assign search_address = {connection, state_slot - search_step[2:0]};
-  assign compare_slot = state_slot - search_step[2:0] + 3'd3;
-  assign meta_sequence = meta_register[31:0];
-  assign meta_offset = meta_register[46:32];
-  assign meta_size = meta_register[62:47];
-  assign meta_valid = meta_register[63];
-
-  always_ff @(posedge clk) begin
-    meta_register <= meta_read_data;
-  end
+  assign compare_slot = state_slot - search_step[2:0] + 3'd2;
+  assign meta_sequence = meta_read_data[31:0];
+  assign meta_offset = meta_read_data[46:32];
+  assign meta_size = meta_read_data[62:47];
+  assign meta_valid = meta_read_data[63];
 
   assign fresh_hit = fresh_hit_register;
   assign retransmit_hit = retransmit_match && (!found || match_offset > found_offset);
@@ -330,6 +329,8 @@ module ktls_tracker
   logic [15:0] walk_gap;
   logic [14:0] walk_offset;
   logic [15:0] walk_size;
+  logic [15:0] walk_payload_left;
+  logic [14:0] walk_tag_left;
   logic        walk_hash;
   logic        walk_check;
   logic        walk_skip;
@@ -354,6 +355,8 @@ module ktls_tracker
     .start_gap          (walk_gap),
     .start_offset       (walk_offset),
     .start_size         (walk_size),
+    .start_payload_left (walk_payload_left),
+    .start_tag_left     (walk_tag_left),
     .start_hash         (walk_hash),
     .start_check        (walk_check),
     .start_skip         (walk_skip),
@@ -488,14 +491,51 @@ module ktls_tracker
 
   // walker start parameters
   // each is registered in the state before the one that may start the walk,
-  // so the walker's first subtractions begin at a register
-  logic found_in_tag;
+  // with the distances to the tag and to the record end, so the walker's
+  // start logic begins at a register
+  logic        found_in_tag;
+  logic [15:0] next_size;
+  logic [14:0] next_offset;
+  logic [15:0] next_limit;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_size = walk_size;
+    next_offset = walk_offset;
     case (state)
       TRACK_READ_B: begin
-        walk_offset <= segment_offset;
-        walk_size <= conn_read_data[239:224];
+        next_size = conn_read_data[239:224];
+        next_offset = segment_offset;
+      end
+      TRACK_EXTEND: begin
+        if (retransmit) begin
+          next_size = {1'b1, context_size};
+        end else if (!offset_nonzero) begin
+          next_size = '0;
+        end
+      end
+      TRACK_GAP: begin
+        if (!retransmit) begin
+          next_size = found_size;
+        end else begin
+          next_offset = found ? found_offset : 15'd0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // offset + 16, which tag_limit already holds while word A is on the sram
+  // output
+  assign next_limit = state == TRACK_READ_B ? tag_limit : {1'b0, next_offset} + 16'd16;
+
+  always_ff @(posedge clk) begin
+    walk_size <= next_size;
+    walk_offset <= next_offset;
+    walk_payload_left <= {1'b0, next_size[14:0]} - next_limit;
+    walk_tag_left <= next_size[14:0] - next_offset;
+    case (state)
+      TRACK_READ_B: begin
         walk_gap <= '0;
         walk_hash <= 1'b1;
         walk_check <= 1'b1;
@@ -503,20 +543,15 @@ module ktls_tracker
       end
       TRACK_EXTEND: begin
         if (retransmit) begin
-          walk_size <= {1'b1, context_size};
           walk_hash <= 1'b0;
           walk_check <= 1'b0;
           walk_length_check <= 1'b1;
-        end else if (!offset_nonzero) begin
-          walk_size <= '0;
         end
       end
       TRACK_GAP: begin
         if (!retransmit) begin
-          walk_size <= found_size;
           found_in_tag <= found_size[15] && {1'b0, segment_offset} + 16'd16 >= {1'b0, found_size[14:0]};
         end else begin
-          walk_offset <= found ? found_offset : 15'd0;
           walk_gap <= {1'b0, segment_offset - (found ? found_offset : 15'd0)};
           walk_hash <= 1'b1;
           found_in_tag <= found_offset >= context_payload_end;
@@ -664,7 +699,7 @@ module ktls_tracker
 
     // a context load holds its iv in the first key context and round key 0
     // in the second, both free while the load runs
-    assign key_load = (slot == 1'(i) && (state == TRACK_READ_B || (walk_start && state != TRACK_SETUP))) ||
+    assign key_load = (slot == 1'(i) && (state == TRACK_READ_B || state == TRACK_EXTEND)) ||
                       (state == TRACK_LOAD && head_valid && load_beat == 5'(i));
     assign hash_load = slot == 1'(i) && (state == TRACK_SETUP || walk_start || walk_ending);
 
@@ -782,7 +817,6 @@ module ktls_tracker
           state <= walk_start ? TRACK_WALK : TRACK_EXTEND;
         end
         TRACK_EXTEND: begin
-          number <= retransmit ? context_number : extended_number;
           state <= TRACK_PREPARE;
         end
         TRACK_PREPARE: begin
@@ -800,7 +834,7 @@ module ktls_tracker
         end
         TRACK_SEARCH: begin
           search_step <= search_step + 4'd1;
-          if (search_step >= 4'd3) begin
+          if (search_step >= 4'd2) begin
             if (!retransmit && fresh_hit && !found) begin
               found <= 1'b1;
               found_slot <= compare_slot;
@@ -812,7 +846,7 @@ module ktls_tracker
               found_offset <= match_offset;
             end
           end
-          if (search_step == 4'd10) begin
+          if (search_step == 4'd9) begin
             state <= TRACK_GAP;
           end
         end

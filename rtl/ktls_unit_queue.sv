@@ -42,26 +42,27 @@ module ktls_unit_queue
 
   // fields both readers use, and fields only the alignment unit uses
   logic [22:0] shared [UNIT_QUEUE_DEPTH];
-  logic [21:0] private_part [UNIT_QUEUE_DEPTH];
+  logic [19:0] private_part [UNIT_QUEUE_DEPTH];
   logic [22:0] write_shared;
-  logic [21:0] write_private;
+  logic [19:0] write_private;
   logic [22:0] generator_head;
   logic [22:0] aligner_shared;
-  logic [21:0] aligner_private;
+  logic [19:0] aligner_private;
 
   assign write_shared = {write_unit.kind, write_unit.value, write_unit.segment_first, write_unit.record_first,
                          write_unit.issue, write_unit.j0, write_unit.context_index};
   assign write_private = {write_unit.count, write_unit.lane, write_unit.position, write_unit.block_end,
                           write_unit.hash, write_unit.gap, write_unit.beat_last, write_unit.segment_last,
-                          write_unit.error, write_unit.error_code};
+                          write_unit.error, write_unit.header_error};
 
   assign empty = write_pointer == aligner_pointer;
   assign full = (write_pointer - aligner_pointer) == (POINTER_BITS + 1)'(UNIT_QUEUE_DEPTH);
   assign almost_full = (write_pointer - aligner_pointer) == (POINTER_BITS + 1)'(UNIT_QUEUE_DEPTH - 1);
 
-  assign write_pointer_next = write_pointer + (POINTER_BITS + 1)'(write);
-  assign generator_pointer_next = generator_pointer + (POINTER_BITS + 1)'(generator_advance);
-  assign aligner_pointer_next = aligner_pointer + (POINTER_BITS + 1)'(aligner_advance);
+  // the late handshakes only select between a pointer and its increment
+  assign write_pointer_next = write ? write_pointer + 1'b1 : write_pointer;
+  assign generator_pointer_next = generator_advance ? generator_pointer + 1'b1 : generator_pointer;
+  assign aligner_pointer_next = aligner_advance ? aligner_pointer + 1'b1 : aligner_pointer;
   assign generator_following = generator_pointer[POINTER_BITS-1:0] + 1'b1;
   assign aligner_following = aligner_pointer[POINTER_BITS-1:0] + 1'b1;
 
@@ -103,11 +104,13 @@ module ktls_unit_queue
     end
   end
 
+  // the alignment unit's head reloads its own entry every cycle it does not
+  // advance, which is harmless because an unread entry is never written
   always_ff @(posedge clk) begin
     if (aligner_advance) begin
       aligner_shared <= shared[aligner_following];
       aligner_private <= private_part[aligner_following];
-    end else if (!aligner_valid) begin
+    end else begin
       aligner_shared <= shared[aligner_pointer[POINTER_BITS-1:0]];
       aligner_private <= private_part[aligner_pointer[POINTER_BITS-1:0]];
     end
@@ -120,6 +123,6 @@ module ktls_unit_queue
           aligner_unit.issue, aligner_unit.j0, aligner_unit.context_index} = aligner_shared;
   assign {aligner_unit.count, aligner_unit.lane, aligner_unit.position, aligner_unit.block_end,
           aligner_unit.hash, aligner_unit.gap, aligner_unit.beat_last, aligner_unit.segment_last,
-          aligner_unit.error, aligner_unit.error_code} = aligner_private;
+          aligner_unit.error, aligner_unit.header_error} = aligner_private;
 
 endmodule

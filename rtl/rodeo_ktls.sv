@@ -220,10 +220,9 @@ module rodeo_ktls (
   logic [15:0]               fetch_length;
   logic [4:0]                fetch_connection;
   logic                      checkpoint_read;
-  logic [7:0]                checkpoint_read_address;
+  logic [7:0]                checkpoint_address;
   logic [127:0]              checkpoint_read_data;
   logic                      checkpoint_write;
-  logic [7:0]                checkpoint_write_address;
   logic [127:0]              checkpoint_write_accumulator;
   logic [63:0]               checkpoint_write_meta;
 
@@ -266,10 +265,9 @@ module rodeo_ktls (
     .fetch_length                 (fetch_length),
     .fetch_connection             (fetch_connection),
     .checkpoint_read              (checkpoint_read),
-    .checkpoint_read_address      (checkpoint_read_address),
+    .checkpoint_address           (checkpoint_address),
     .checkpoint_read_data         (checkpoint_read_data),
     .checkpoint_write             (checkpoint_write),
-    .checkpoint_write_address     (checkpoint_write_address),
     .checkpoint_write_accumulator (checkpoint_write_accumulator),
     .checkpoint_write_meta        (checkpoint_write_meta),
     .connection_valid             (connection_valid),
@@ -499,10 +497,9 @@ module rodeo_ktls (
     .fresh_y                      (fresh_y),
     .retransmit_y                 (retransmit_y),
     .checkpoint_read              (checkpoint_read),
-    .checkpoint_read_address      (checkpoint_read_address),
+    .checkpoint_address           (checkpoint_address),
     .checkpoint_read_data         (checkpoint_read_data),
     .checkpoint_write             (checkpoint_write),
-    .checkpoint_write_address     (checkpoint_write_address),
     .checkpoint_write_accumulator (checkpoint_write_accumulator),
     .checkpoint_write_meta        (checkpoint_write_meta),
     .beat_valid                   (beat_valid),
