@@ -1,10 +1,11 @@
 # clock tree
-export CTS_PIN_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# the tree is built from SLVT buffers, which take about 40 ps off the slow-corner insertion delay of an LVT tree
+export CTS_PIN_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 80
-export CTS_GATE_CELL = ICGx8DC_ASAP7_75t_L
+export CTS_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_GATE_SINKS = 16
 export CTS_GATE_SPAN = 30
 export CTS_TRIM_BUFFER = BUFx2_ASAP7_75t_L
@@ -13,15 +14,20 @@ export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE = 5
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 20
+# the scan shift paths need most of the hold repair, and one delay cell replaces two or three buffers there
+export HOLD_BUFFER_CELLS = HB4xp67_ASAP7_75t_R
 CTS_SETTINGS := CTS_PIN_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CELL \
   CTS_GATE_SINKS CTS_GATE_SPAN CTS_TRIM_BUFFER CTS_TRIM_STEP CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE SETUP_MARGIN HOLD_MARGIN \
-  REPAIR_TNS_PERCENT
+  HOLD_BUFFER_CELLS REPAIR_TNS_PERCENT
 
 # routing
 export MIN_CLOCK_ROUTING_LAYER = M4
-export ROUTING_ADJUSTMENT = 0.25
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN \
-  HOLD_MARGIN REPAIR_TNS_PERCENT
+# M2 and M3 took nearly all the detailed-route violations at a flat 0.25 while M5 to M7 stood under a third
+# used, so global route leaves more of the lower layers free
+export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.45 M4 0.3 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_CORES = 12
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN \
+  HOLD_MARGIN HOLD_BUFFER_CELLS REPAIR_TNS_PERCENT
 
 # finishing
 export FILL_CELLS = $(foreach vt,$(FLOW_VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))
@@ -42,18 +48,18 @@ export SLVT_SHARE_LIMIT = 35
 
 cts: repair
 	@SETTINGS="$(CELL_SETTINGS) $(CTS_SETTINGS) NUM_CORES" $(STAGE) 4_1_cts $(BUILD)/4_1_cts.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/netlist.tcl $(FLOW_SCRIPTS)/cts.tcl $(SDC_FILE) $(BUILD)/3_4_placed.odb" \
+	  "$(LOADER) $(FLOW_SCRIPTS)/netlist.tcl $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/cts.tcl $(SDC_FILE) $(BUILD)/3_4_placed.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl
 
 global_route: cts
 	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) NUM_CORES" ROUTE_STEP=global $(STAGE) 5_1_global_route $(BUILD)/5_1_grt.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/4_1_cts.odb" \
+	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/4_1_cts.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
 
 route: global_route
-	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) NUM_CORES" ROUTE_STEP=detailed $(STAGE) 5_2_route $(BUILD)/5_2_route.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/5_1_grt.odb" \
-	  $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
+	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ROUTE_CORES" ROUTE_STEP=detailed $(STAGE) 5_2_route $(BUILD)/5_2_route.odb \
+	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/5_1_grt.odb" \
+	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 
 finish: route
 	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS)" $(STAGE) 6_final $(BUILD)/6_final.odb \

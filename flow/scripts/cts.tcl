@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/netlist.tcl
+source $::env(FLOW_SCRIPTS)/hold.tcl
 load_stage $::env(BUILD)/3_4_placed.odb
 
 set block [ord::get_db_block]
@@ -338,13 +339,13 @@ set_propagated_clock [all_clocks]
 
 # timing repair at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold
 detailed_placement
 estimate_parasitics -placement
 
 # leaves again after repair, which moved flip-flops
 trim_leaves repair
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/hold.tcl
 set ::clock_tree_built 1
 set reports $::env(BUILD)/reports
 
@@ -6,7 +7,9 @@ proc routing_layers {} {
   set bottom $::env(MIN_ROUTING_LAYER)
   set top $::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $bottom-$top -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$top
-  set_global_routing_layer_adjustment $bottom-$top $::env(ROUTING_ADJUSTMENT)
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 if {$::env(ROUTE_STEP) eq "global"} {
@@ -28,7 +31,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  repair_hold
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
