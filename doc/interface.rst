@@ -303,7 +303,8 @@ outputs change only just after a clock edge.
      - 4 ``clk`` cycles
      - Every connection is unloaded. The FIFO, cipher ring, GHASH unit, fetch port and output are emptied. CONTROL,
        FETCH_TIMEOUT, ERROR_STATUS and the counters return to their reset values. ``seg_tready``,
-       ``fetch_req_valid``, ``fetch_rsp_ready`` and ``out_tvalid`` are low.
+       ``fetch_req_valid``, ``fetch_rsp_ready`` and ``out_tvalid`` are low. ``out_tkeep`` and ``out_tlast`` are 0
+       from the reset until the first output beat, and ``out_tdata`` and ``out_tuser`` are undefined until then.
    * - ``lite_rst_n``
      - 4 ``lite_clk`` cycles
      - The AXI4-Lite handshake state is cleared and an access in progress is lost. No register and no engine state

@@ -120,23 +120,63 @@ never exposed.
 Record tracker and retransmission
 ---------------------------------
 
-The connection state SRAM (64x256) holds two words for each connection.
+The connection state SRAM (64x256) holds two words for each connection, word A at the even address and word B at the
+odd one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 10 15 75
 
    * - Word
+     - Bits
      - Contents
-   * - Key context
-     - Round key 0 (128 bits), static IV (96), sequence at which the key's first record starts (32)
-   * - Record context
-     - H (128), next record number (64), current record start (32), record length (15), latest checkpoint slot (3),
-       a split header byte (8), the fresh-data flag (1)
+   * - A
+     - [127:0]
+     - Counter base of the current record: round key 0 XORed with the record's nonce in bytes 0 to 11
+   * - A
+     - [191:128]
+     - Record number of the current record
+   * - A
+     - [223:192]
+     - Sequence of the latest checkpoint
+   * - A
+     - [239:224]
+     - Size state at the latest checkpoint
+   * - A
+     - [254:240]
+     - Record offset of the latest checkpoint
+   * - A
+     - [255]
+     - Latest checkpoint valid
+   * - B
+     - [127:0]
+     - H
+   * - B
+     - [159:128]
+     - Sequence at which the key's first record starts
+   * - B
+     - [162:160]
+     - Slot of the latest checkpoint
+   * - B
+     - [163]
+     - Fresh-data flag
+   * - B
+     - [255:164]
+     - Zero
+
+The current record is the one that holds the connection's next byte. A size state with bit 15 set gives the record's
+size on the wire (L + 5) in bits [14:0]. With bit 15 clear the size is not yet known, and bits [7:0] hold the header's
+high length byte when the checkpoint falls after it.
+
+A segment reads word A and then word B. Word A goes straight into the segment context that the counter generator
+reads, so the generator only XORs in the block counter. Its latest-checkpoint fields let a fresh segment that continues
+from the newest checkpoint start without a search. A good fresh segment writes both words back at its end. A context
+load writes word A with no valid checkpoint, record number 0 and round key 0 XORed with the static IV, and word B with
+H, its own sequence as the key start, a clear flag and slot 7, so the first write-back goes to slot 0.
 
 The valid and key-size bits of the 32 connections are flip-flops, so ``rst_n`` unloads every connection at once. The
-checkpoint SRAMs hold eight checkpoints for each connection: a 128-bit accumulator in the 256x128 macro, and its
-sequence, record offset, record length and valid bit in the 256x64 macro.
+checkpoint SRAMs hold eight checkpoints for each connection: a 128-bit accumulator in the 256x128 macro, and in the
+256x64 macro its sequence [31:0], record offset [46:32], size state [62:47] and valid bit [63].
 
 The descriptor carries only the low 10 bits of the record number. This is enough for fresh segments, whose record the
 tracker follows, and the tracker extends it from the connection's current record. It is not enough for a
@@ -150,9 +190,9 @@ empty and the ring, the GHASH unit and the fetch port are idle.
 Ordering and stalls
 -------------------
 
-The tracker handles one packet at a time, in intake order. A segment's connection-state write-back takes two cycles,
-and the next segment's state read always follows it, so a fresh segment never reads state that the previous segment
-of its connection has yet to write. Checkpoints are saved and reloaded by the alignment unit in the order of the work
+The tracker handles one packet at a time, in intake order. A segment's connection-state write-back ends before the
+tracker reads state for the next packet, so a fresh segment never reads state that the previous segment of its
+connection has yet to write. Checkpoints are saved and reloaded by the alignment unit in the order of the work
 units, so a reload always follows the save before it. A retransmission, and a fresh segment that must search all eight
 checkpoints, waits until every earlier segment has left the engine, so no checkpoint in use can be overwritten. A
 context load waits until the payload FIFO is empty and the ring, the GHASH unit and the fetch port are idle.
@@ -160,7 +200,95 @@ context load waits until the payload FIFO is empty and the ring, the GHASH unit 
 These rules were checked before the RTL in two Murphi models of the record tracker, one of the messages between the TX
 DMA, the engine and the fetch responder, and one of the tracker's read-modify-write pipeline over its tables, cycle by
 cycle. ``make model`` runs them. Their sizes, the properties checked, what they leave out, and the cases that the
-testbench takes from them are given in ``model/murphi/README.rst``.
+testbench takes from them are given in the record tracker protocol models document.
+
+Control path stages
+-------------------
+
+The tracker sets up a segment in the steps below. A fresh segment that continues from its latest checkpoint, or that
+belongs to an unloaded connection or follows a retransmission context that is not its own, starts its walk at the end
+of the set-up step. A fresh segment at a record start, and a retransmission that is refused or needs keystream only,
+starts at the end of the prepare step. A segment that searches the checkpoints starts at the end of the decision step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Step
+     - Cycles
+     - Work
+   * - Read word A
+     - 1 or more
+     - Descriptor held, word A address presented once one of the two segment contexts is free
+   * - Read word B
+     - 1
+     - Word A into the generator's segment context, latest-checkpoint compares and walk distances registered,
+       word B address presented
+   * - Set up
+     - 1
+     - H into the alignment unit's segment context, key start, slot and flag held
+   * - Extend
+     - 1
+     - Record number extended, or taken from the retransmission context, and the generator's segment context moved
+       to that record
+   * - Prepare
+     - 1
+     - Retransmission checked, walk started where no search is needed
+   * - Wait
+     - 1 or more
+     - Until the engine is idle
+   * - Search
+     - 10
+     - Slot s - k (s the latest slot) read at step k, compared on the SRAM output at step k + 1 and taken at
+       step k + 2
+   * - Gap
+     - 1
+     - Gap length and walk distances registered
+   * - Decide
+     - 1
+     - Walk started, fetch request registered
+   * - Walk
+     - One per work unit
+     - Record walker runs
+   * - Write-back
+     - 4
+     - Good fresh segments only: record number at the segment end in two steps, then words A and B
+
+The other units of the control path have these stages and depths at two round stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Stages
+   * - Record walker
+     - One work unit a cycle. An intake beat is popped and written into the payload FIFO from a register in the
+       cycle after its last unit, and the walker makes no unit in that cycle, so every intake beat takes one cycle
+       more than its units and the walker takes at most one intake beat every two cycles. Gap beats have no such
+       cycle.
+   * - Unit queue
+     - 8 entries. A unit written into an empty queue is at the counter generator's head in the next cycle, and the
+       alignment unit sees an entry in the cycle after the generator has passed it.
+   * - Keystream buffer
+     - ``ROUND_STAGES`` + 2 entries rounded up to a power of two, one for each ring slot and two finished blocks:
+       4 at two stages and 8 at three. A block from the ring is written at the end of its output cycle and can be
+       released in the next cycle.
+   * - Alignment unit
+     - A GHASH operation waits at least one cycle in its own register, and a new one is issued only into an empty
+       register. The GHASH idle flags are registered, so a stream counts as settled one cycle after the GHASH unit
+       reports it idle. The checkpoint reload at a segment start, the accumulator clear at a record start, the tag
+       unit that applies E(K, J0) and the checkpoint save at a segment end wait for a settled stream. The checkpoint
+       address comes from the unit alone, the save address on a segment-end unit and the reload address otherwise.
+   * - Payload FIFO
+     - One word read ahead. A word written at one edge is read in the next cycle at the earliest and is in the head
+       register two edges after its write. A new read is issued only when the head register is free or popped, so
+       the FIFO gives at most one beat every two cycles.
+   * - Output
+     - Output register and one skid register, the only registers that ``out_tready`` reaches. ``out_tkeep`` and
+       ``out_tlast`` are reset to zero, ``out_tdata`` and ``out_tuser`` are not.
+
+One beat every two cycles is 64 Gb/s, well above the ring's rate at either key size.
 
 Memories
 --------
@@ -306,9 +434,9 @@ block n and the first tag bytes. Its first output beat needs the tag, so the lat
 
    * - Step
      - Cycles
-   * - Connection-state reads, key context then record context
+   * - Connection-state reads, word A then word B
      - 2
-   * - Tracker checks on the key context, record walker loaded
+   * - Tracker checks on word A, record walker loaded
      - 1
    * - First work unit written
      - 1
@@ -325,16 +453,21 @@ block n and the first tag bytes. Its first output beat needs the tag, so the lat
    * - Total
      - 35
 
-GHASH finishes the last blocks and the length block while J0 is in the ring, so it is not on this path. The limit is
-38 cycles. The testbench measures 36, because its count runs from the edge that accepts the first beat to the edge at
-which the output beat is valid.
+GHASH finishes the last blocks and the length block while J0 is in the ring. The alignment unit sees the stream
+settled two cycles before E(K, J0) can be released from the keystream buffer, so GHASH is not on this path even with
+its idle flags registered. The payload beat reaches the head of the payload FIFO long before the tag, and the walker's
+pop cycle follows the beat's last unit, so neither is on the path either.
+
+The limit is 38 cycles. The testbench measures 36 cycles for this case, one cycle over the budget of 35. The budget
+counts to the edge that loads the output register, and the testbench counts to the next edge, at which it takes the
+beat with ``out_tready`` high. Both figures are within the limit.
 
 Ring size
 ^^^^^^^^^
 
 ``ROUND_STAGES`` is 2. The ring synthesizes to about 21,000 cells at two stages and 32,700 at three, and the whole
-block came to about 85,000 cells at two stages against a planned 50,000, so three stages would move the design further
-from the plan. Two stages meet both throughput targets.
+block came to 78,821 cells after synthesis at two stages (run r9) against a planned 50,000, so three stages would move the
+design further from the plan. Two stages meet both throughput targets.
 
 Port budgets
 ^^^^^^^^^^^^

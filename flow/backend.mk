@@ -41,6 +41,8 @@ FINISH_SETTINGS := FILL_CELLS RCX_RULES
 export CLOCK_INSERTION_LIMIT = 350
 export CLOCK_SKEW_LIMIT = 80
 export SLVT_SHARE_LIMIT = 35
+# die width and height frozen with the RTL at 37cb1f4
+export FROZEN_DIE = 187.92 172.80
 
 .PHONY: cts global_route route finish gds power-sources signoff-scripts signoff-scripts-fail \
   clock-tree clock-tree-fails vt-share vt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails \

@@ -63,3 +63,11 @@ if {$aspect < 1.0 || $aspect > 1.2} {
   exit 1
 }
 puts [format "pass outline: width %.3f times height" $aspect]
+
+# the outline frozen with the RTL
+lassign $::env(FROZEN_DIE) frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
+  puts [format "FAIL outline: die is %.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+  exit 1
+}
+puts [format "pass outline: die %.2f x %.2f um as frozen" $die_width $die_height]
