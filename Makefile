@@ -78,7 +78,7 @@ global_place: stitch
 	  $(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl
 
 resize: global_place
-	@SETTINGS="$(CELL_SETTINGS) MAX_FANOUT NUM_CORES" $(STAGE) 3_3_resize $(BUILD)/3_3_resized.odb "$(LOADER) $(FLOW_SCRIPTS)/resize.tcl $(SDC_FILE) $(BUILD)/3_2_place.odb" \
+	@SETTINGS="$(CELL_SETTINGS) PORT_BUFFER MAX_FANOUT NUM_CORES" $(STAGE) 3_3_resize $(BUILD)/3_3_resized.odb "$(LOADER) $(FLOW_SCRIPTS)/resize.tcl $(SDC_FILE) $(BUILD)/3_2_place.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/resize.tcl
 
 repair: resize

@@ -56,6 +56,7 @@ export LITE_CHAIN = 7
 # placement
 export FLOW_VT = LVT RVT SLVT
 export PLACE_DENSITY = 0.70
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export REPAIR_TNS_PERCENT = 20
 export REPAIR_PASSES = 2
 export MAX_FANOUT = 24
