@@ -1,5 +1,5 @@
 SIGNOFF_CONFIG := signoff/rodeo_ktls.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci unit model-test bench model signoff-function
 

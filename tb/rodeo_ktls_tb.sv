@@ -365,7 +365,8 @@ module rodeo_ktls_tb;
   end
 
   // fetch responder
-  typedef enum int {FETCH_NORMAL, FETCH_LOSE, FETCH_LATE, FETCH_SHORT, FETCH_LONG, FETCH_STALE_FIRST} fetch_mode_t;
+  typedef enum int {FETCH_NORMAL, FETCH_LOSE, FETCH_LATE, FETCH_SHORT, FETCH_LONG, FETCH_EMPTY,
+                    FETCH_STALE_FIRST} fetch_mode_t;
 
   class fetch_response;
     logic [63:0] data[$];
@@ -465,6 +466,7 @@ module rodeo_ktls_tb;
     served = gap_length;
     if (mode == FETCH_SHORT) served = gap_length - 1;
     if (mode == FETCH_LONG) served = gap_length + 3;
+    if (mode == FETCH_EMPTY) served = 0;
     reply.start_cycle = cycle + $urandom_range(fetch_delay_max, fetch_delay_min);
     if (mode == FETCH_LATE) begin
       reply.start_cycle = cycle + expect_timeout + fetch_late_delay;
@@ -1207,6 +1209,74 @@ module rodeo_ktls_tb;
     void'(traffic.retransmit(5, 0, stream.stream_end()));
     wait_idle();
     section("retransmission 2^31 bytes past the key start");
+
+    // record 1 runs across the wrap of the TCP sequence at byte 4,096, so the
+    // sequence checks carry through every bit
+    traffic.load(6, 1, 32'hFFFF_F000);
+    stream = connection[6];
+    stream.add_record(3000);
+    stream.add_record(3000);
+    stream.add_record(500);
+    while (stream.sent < stream.stream_end()) begin
+      int left = stream.stream_end() - stream.sent;
+      void'(traffic.fresh(6, left < 1448 ? left : 1448));
+    end
+    wait_idle();
+    void'(traffic.retransmit(6, 4196, 600));
+    void'(traffic.retransmit(6, 3900, 400));
+    void'(traffic.retransmit(6, 5096, 1000));
+    void'(traffic.retransmit(6, 4200, 1900));
+    void'(traffic.retransmit(6, stream.record_first[2] + 10, 300));
+    void'(traffic.retransmit(6, 6100, stream.stream_end() - 6100));
+    wait_idle();
+    section("records across the wrap of the TCP sequence");
+
+    // each descriptor moves the record number up by 510 until one segment's
+    // records run from 65,535 into 65,537. A retransmission numbers the later
+    // records of its segment on from its context, so none is sent across a jump
+    traffic.load(7, 0, $urandom());
+    stream = connection[7];
+    while (stream.next_number < 65535) begin
+      stream.next_number += 65534 - stream.next_number < 510 ? 65534 - stream.next_number : 510;
+      stream.add_record(2);
+      void'(traffic.fresh(7, stream.stream_end() - stream.sent));
+    end
+    first = stream.stream_end();
+    stream.add_record(1);
+    stream.add_record(2);
+    stream.add_record(600);
+    void'(traffic.fresh(7, first + 22 + 23 + 100 - stream.sent));
+    void'(traffic.fresh(7, stream.stream_end() - stream.sent));
+    stream.next_number += 400;
+    stream.add_record(40);
+    void'(traffic.fresh(7, stream.stream_end() - stream.sent));
+    wait_idle();
+    void'(traffic.retransmit(7, first + 22 + 10, 200));
+    void'(traffic.retransmit(7, first + 22 + 23 + 300, 321));
+    void'(traffic.retransmit(7, 0, 23));
+    wait_idle();
+    section("record numbers from 0 to 66,000 in jumps of up to 511");
+
+    // a fresh segment sent again from a checkpoint older than the latest one
+    traffic.load(8, 0, $urandom());
+    stream = connection[8];
+    stream.add_record(3000);
+    stream.add_record(3000);
+    for (int i = 0; i < 5; i++) void'(traffic.fresh(8, 1000));
+    wait_idle();
+    begin
+      ktls_packet packet;
+      ktls_packet expected;
+      traffic.build_fresh(stream, 3000, 1000, packet, expected);
+      traffic.send(packet, expected);
+      traffic.build_fresh(stream, 1000, 1000, packet, expected);
+      traffic.send(packet, expected);
+    end
+    void'(traffic.fresh(8, stream.stream_end() - stream.sent));
+    wait_idle();
+    void'(traffic.retransmit(8, 3500, stream.stream_end() - 3500));
+    wait_idle();
+    section("fresh segments sent again from older checkpoints");
     check_registers();
   endtask
 
@@ -1411,6 +1481,23 @@ module rodeo_ktls_tb;
     void'(traffic.fresh(10, 100));
     check_error_case(ERROR_LENGTH_MISMATCH, "retransmitted segment of another sequence follows the context");
 
+    traffic.build_retransmit(stream, 200, 300, context_packet, segment, expected);
+    context_packet.add_beat(context_packet.data[0]);
+    context_packet.add_beat(context_packet.data[0]);
+    traffic.mark_error(expected, ERROR_LENGTH_MISMATCH, 0);
+    traffic.send(context_packet);
+    traffic.send(segment, expected);
+    void'(traffic.fresh(10, 100));
+    check_error_case(ERROR_LENGTH_MISMATCH, "retransmission context of three beats");
+
+    traffic.build_retransmit(stream, 200, 300, context_packet, segment, expected);
+    context_packet.keep[0] = 16'h7fff;
+    traffic.mark_error(expected, ERROR_LENGTH_MISMATCH, 0);
+    traffic.send(context_packet);
+    traffic.send(segment, expected);
+    void'(traffic.fresh(10, 100));
+    check_error_case(ERROR_LENGTH_MISMATCH, "retransmission context with a partial beat");
+
     traffic.build_retransmit(stream, 500, 64, context_packet, segment, expected);
     traffic.send(context_packet);
     expected = traffic.fresh_error(10, 200, ERROR_LENGTH_MISMATCH);
@@ -1435,6 +1522,11 @@ module rodeo_ktls_tb;
     traffic.mark_error(expected, ERROR_GAP_SHORT, traffic.beat_of(1300, stream.tag_first(0)));
     void'(traffic.fresh(11, 100));
     check_error_case(ERROR_GAP_SHORT, "gap response three bytes long");
+    fetch_plan.push_back(FETCH_EMPTY);
+    expected = traffic.retransmit(11, 1400, 621);
+    traffic.mark_error(expected, ERROR_GAP_SHORT, traffic.beat_of(1400, stream.tag_first(0)));
+    void'(traffic.fresh(11, 100));
+    check_error_case(ERROR_GAP_SHORT, "gap response that ends on its first beat");
 
     // no gap response within FETCH_TIMEOUT
     set_timeout(200);
@@ -1481,6 +1573,12 @@ module rodeo_ktls_tb;
     expect_connections[13] = 1'b0;
     wait_idle();
     check_error_case(ERROR_CONTEXT_MALFORMED, "context load of 13 beats", 0);
+    traffic.load(13, 1, $urandom());
+    wait_idle();
+    traffic.send(connection[13].load_packet(40));
+    expect_connections[13] = 1'b0;
+    wait_idle();
+    check_error_case(ERROR_CONTEXT_MALFORMED, "context load of 40 beats", 0);
     section("every error segment left as kind 3 with zero payload");
     check_registers();
   endtask
