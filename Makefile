@@ -129,4 +129,6 @@ picture: repair
 	PICTURE_DEF=$(BUILD)/pictures/3_4_placed.def PICTURE=$(BUILD)/pictures/3_4_placed.png klayout -zz -r $(FLOW_SCRIPTS)/picture.py
 
 include flow/backend.mk
+include flow/views.mk
+include flow/signoff.mk
 include ci.mk

@@ -45,7 +45,7 @@ export SLVT_SHARE_LIMIT = 35
 export FROZEN_DIE = 187.92 172.80
 
 .PHONY: cts global_route route finish gds power-sources signoff-scripts signoff-scripts-fail \
-  clock-tree clock-tree-fails vt-share vt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails \
+  power-sources-fails clock-tree clock-tree-fails vt-share vt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails \
   outline outline-fails
 
 cts: repair
@@ -78,7 +78,7 @@ power-sources: finish
 
 signoff-scripts: clock-tree vt-share scan-shift xcheck outline
 
-signoff-scripts-fail: clock-tree-fails vt-share-fails scan-shift-fails xcheck-fails outline-fails
+signoff-scripts-fail: clock-tree-fails vt-share-fails scan-shift-fails xcheck-fails outline-fails power-sources-fails
 
 clock-tree: finish
 	$(OPENROAD) scripts/clock_tree.tcl
@@ -117,6 +117,9 @@ scan-shift-fails: finish
 
 xcheck-fails:
 	$(call expect_failure,xcheck_stuck_sync,XCHECK_DIR=$(BUILD)/xcheck_stuck_sync scripts/xcheck.sh tests/cases/stuck_reset_sync.sv,XCHECK FAIL)
+
+power-sources-fails: finish
+	$(call expect_failure,power_sources_moved_strap,POWER_SOURCES_EDIT=tests/cases/moved_strap.tcl $(OPENROAD) scripts/power_sources.tcl,FAIL power sources)
 
 outline-fails: finish
 	$(call expect_failure,outline_wide,OUTLINE_EDIT=tests/cases/wide_outline.tcl $(OPENROAD) scripts/outline.tcl,FAIL)

@@ -3,6 +3,9 @@ if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
 read_db $database
+if {[info exists ::env(POWER_SOURCES_EDIT)]} {
+  source $::env(POWER_SOURCES_EDIT)
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -44,3 +47,19 @@ set file [open $::env(BUILD)/reports/power_sources.toml w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
+
+# the list in the sign-off configuration must be this one
+set file [open signoff/rodeo_ktls.toml]
+set config [read $file]
+close $file
+set start [string first "sources.VDD = \[" $config]
+if {$start < 0} {
+  puts "FAIL power sources: signoff/rodeo_ktls.toml has no sources.VDD"
+  exit 1
+}
+set listed [string trim [string range $config $start end]]
+if {$listed ne [string trim [join $lines \n]]} {
+  puts "FAIL power sources: signoff/rodeo_ktls.toml lists other feed points than this database gives"
+  exit 1
+}
+puts "pass power sources: signoff/rodeo_ktls.toml lists the feed points of this database"

@@ -81,3 +81,254 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the chains, and the RTL ties scan_out low"
+
+# the block's own grid stays under the chip's M8 and M9
+[routing]
+top_supply_layer = "M7"
+
+# feed points where the chip's M8 straps cross the M7 straps, as written by scripts/power_sources.tcl
+# (make power-sources), which compares them with this list
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["M7", 4.328, 12.000],
+  ["M7", 15.128, 12.000],
+  ["M7", 25.928, 12.000],
+  ["M7", 36.728, 12.000],
+  ["M7", 47.528, 12.000],
+  ["M7", 58.328, 12.000],
+  ["M7", 69.128, 12.000],
+  ["M7", 79.928, 12.000],
+  ["M7", 90.728, 12.000],
+  ["M7", 101.528, 12.000],
+  ["M7", 112.328, 12.000],
+  ["M7", 123.128, 12.000],
+  ["M7", 133.928, 12.000],
+  ["M7", 144.728, 12.000],
+  ["M7", 155.528, 12.000],
+  ["M7", 166.328, 12.000],
+  ["M7", 177.128, 12.000],
+  ["M7", 4.328, 36.000],
+  ["M7", 15.128, 36.000],
+  ["M7", 25.928, 36.000],
+  ["M7", 36.728, 36.000],
+  ["M7", 47.528, 36.000],
+  ["M7", 58.328, 36.000],
+  ["M7", 69.128, 36.000],
+  ["M7", 79.928, 36.000],
+  ["M7", 90.728, 36.000],
+  ["M7", 101.528, 36.000],
+  ["M7", 112.328, 36.000],
+  ["M7", 123.128, 36.000],
+  ["M7", 133.928, 36.000],
+  ["M7", 144.728, 36.000],
+  ["M7", 155.528, 36.000],
+  ["M7", 166.328, 36.000],
+  ["M7", 177.128, 36.000],
+  ["M7", 4.328, 60.000],
+  ["M7", 15.128, 60.000],
+  ["M7", 25.928, 60.000],
+  ["M7", 36.728, 60.000],
+  ["M7", 47.528, 60.000],
+  ["M7", 58.328, 60.000],
+  ["M7", 69.128, 60.000],
+  ["M7", 79.928, 60.000],
+  ["M7", 90.728, 60.000],
+  ["M7", 101.528, 60.000],
+  ["M7", 112.328, 60.000],
+  ["M7", 123.128, 60.000],
+  ["M7", 133.928, 60.000],
+  ["M7", 144.728, 60.000],
+  ["M7", 155.528, 60.000],
+  ["M7", 166.328, 60.000],
+  ["M7", 177.128, 60.000],
+  ["M7", 4.328, 84.000],
+  ["M7", 15.128, 84.000],
+  ["M7", 25.928, 84.000],
+  ["M7", 36.728, 84.000],
+  ["M7", 47.528, 84.000],
+  ["M7", 58.328, 84.000],
+  ["M7", 69.128, 84.000],
+  ["M7", 79.928, 84.000],
+  ["M7", 90.728, 84.000],
+  ["M7", 101.528, 84.000],
+  ["M7", 112.328, 84.000],
+  ["M7", 123.128, 84.000],
+  ["M7", 133.928, 84.000],
+  ["M7", 144.728, 84.000],
+  ["M7", 155.528, 84.000],
+  ["M7", 166.328, 84.000],
+  ["M7", 177.128, 84.000],
+  ["M7", 4.328, 108.000],
+  ["M7", 15.128, 108.000],
+  ["M7", 25.928, 108.000],
+  ["M7", 36.728, 108.000],
+  ["M7", 47.528, 108.000],
+  ["M7", 58.328, 108.000],
+  ["M7", 69.128, 108.000],
+  ["M7", 79.928, 108.000],
+  ["M7", 90.728, 108.000],
+  ["M7", 101.528, 108.000],
+  ["M7", 112.328, 108.000],
+  ["M7", 123.128, 108.000],
+  ["M7", 133.928, 108.000],
+  ["M7", 144.728, 108.000],
+  ["M7", 155.528, 108.000],
+  ["M7", 166.328, 108.000],
+  ["M7", 177.128, 108.000],
+  ["M7", 4.328, 132.000],
+  ["M7", 15.128, 132.000],
+  ["M7", 25.928, 132.000],
+  ["M7", 36.728, 132.000],
+  ["M7", 47.528, 132.000],
+  ["M7", 58.328, 132.000],
+  ["M7", 69.128, 132.000],
+  ["M7", 79.928, 132.000],
+  ["M7", 90.728, 132.000],
+  ["M7", 101.528, 132.000],
+  ["M7", 112.328, 132.000],
+  ["M7", 123.128, 132.000],
+  ["M7", 133.928, 132.000],
+  ["M7", 144.728, 132.000],
+  ["M7", 155.528, 132.000],
+  ["M7", 166.328, 132.000],
+  ["M7", 177.128, 132.000],
+  ["M7", 4.328, 156.000],
+  ["M7", 15.128, 156.000],
+  ["M7", 25.928, 156.000],
+  ["M7", 36.728, 156.000],
+  ["M7", 47.528, 156.000],
+  ["M7", 58.328, 156.000],
+  ["M7", 69.128, 156.000],
+  ["M7", 79.928, 156.000],
+  ["M7", 90.728, 156.000],
+  ["M7", 101.528, 156.000],
+  ["M7", 112.328, 156.000],
+  ["M7", 123.128, 156.000],
+  ["M7", 133.928, 156.000],
+  ["M7", 144.728, 156.000],
+  ["M7", 155.528, 156.000],
+  ["M7", 166.328, 156.000],
+  ["M7", 177.128, 156.000]
+]
+sources.VSS = [
+  ["M7", 3.240, 24.000],
+  ["M7", 14.040, 24.000],
+  ["M7", 24.840, 24.000],
+  ["M7", 35.640, 24.000],
+  ["M7", 46.440, 24.000],
+  ["M7", 57.240, 24.000],
+  ["M7", 68.040, 24.000],
+  ["M7", 78.840, 24.000],
+  ["M7", 89.640, 24.000],
+  ["M7", 100.440, 24.000],
+  ["M7", 111.240, 24.000],
+  ["M7", 122.040, 24.000],
+  ["M7", 132.840, 24.000],
+  ["M7", 143.640, 24.000],
+  ["M7", 154.440, 24.000],
+  ["M7", 165.240, 24.000],
+  ["M7", 176.040, 24.000],
+  ["M7", 3.240, 48.000],
+  ["M7", 14.040, 48.000],
+  ["M7", 24.840, 48.000],
+  ["M7", 35.640, 48.000],
+  ["M7", 46.440, 48.000],
+  ["M7", 57.240, 48.000],
+  ["M7", 68.040, 48.000],
+  ["M7", 78.840, 48.000],
+  ["M7", 89.640, 48.000],
+  ["M7", 100.440, 48.000],
+  ["M7", 111.240, 48.000],
+  ["M7", 122.040, 48.000],
+  ["M7", 132.840, 48.000],
+  ["M7", 143.640, 48.000],
+  ["M7", 154.440, 48.000],
+  ["M7", 165.240, 48.000],
+  ["M7", 176.040, 48.000],
+  ["M7", 3.240, 72.000],
+  ["M7", 14.040, 72.000],
+  ["M7", 24.840, 72.000],
+  ["M7", 35.640, 72.000],
+  ["M7", 46.440, 72.000],
+  ["M7", 57.240, 72.000],
+  ["M7", 68.040, 72.000],
+  ["M7", 78.840, 72.000],
+  ["M7", 89.640, 72.000],
+  ["M7", 100.440, 72.000],
+  ["M7", 111.240, 72.000],
+  ["M7", 122.040, 72.000],
+  ["M7", 132.840, 72.000],
+  ["M7", 143.640, 72.000],
+  ["M7", 154.440, 72.000],
+  ["M7", 165.240, 72.000],
+  ["M7", 176.040, 72.000],
+  ["M7", 3.240, 96.000],
+  ["M7", 14.040, 96.000],
+  ["M7", 24.840, 96.000],
+  ["M7", 35.640, 96.000],
+  ["M7", 46.440, 96.000],
+  ["M7", 57.240, 96.000],
+  ["M7", 68.040, 96.000],
+  ["M7", 78.840, 96.000],
+  ["M7", 89.640, 96.000],
+  ["M7", 100.440, 96.000],
+  ["M7", 111.240, 96.000],
+  ["M7", 122.040, 96.000],
+  ["M7", 132.840, 96.000],
+  ["M7", 143.640, 96.000],
+  ["M7", 154.440, 96.000],
+  ["M7", 165.240, 96.000],
+  ["M7", 176.040, 96.000],
+  ["M7", 3.240, 120.000],
+  ["M7", 14.040, 120.000],
+  ["M7", 24.840, 120.000],
+  ["M7", 35.640, 120.000],
+  ["M7", 46.440, 120.000],
+  ["M7", 57.240, 120.000],
+  ["M7", 68.040, 120.000],
+  ["M7", 78.840, 120.000],
+  ["M7", 89.640, 120.000],
+  ["M7", 100.440, 120.000],
+  ["M7", 111.240, 120.000],
+  ["M7", 122.040, 120.000],
+  ["M7", 132.840, 120.000],
+  ["M7", 143.640, 120.000],
+  ["M7", 154.440, 120.000],
+  ["M7", 165.240, 120.000],
+  ["M7", 176.040, 120.000],
+  ["M7", 3.240, 144.000],
+  ["M7", 14.040, 144.000],
+  ["M7", 24.840, 144.000],
+  ["M7", 35.640, 144.000],
+  ["M7", 46.440, 144.000],
+  ["M7", 57.240, 144.000],
+  ["M7", 68.040, 144.000],
+  ["M7", 78.840, 144.000],
+  ["M7", 89.640, 144.000],
+  ["M7", 100.440, 144.000],
+  ["M7", 111.240, 144.000],
+  ["M7", 122.040, 144.000],
+  ["M7", 132.840, 144.000],
+  ["M7", 143.640, 144.000],
+  ["M7", 154.440, 144.000],
+  ["M7", 165.240, 144.000],
+  ["M7", 176.040, 144.000],
+  ["M7", 3.240, 168.000],
+  ["M7", 14.040, 168.000],
+  ["M7", 24.840, 168.000],
+  ["M7", 35.640, 168.000],
+  ["M7", 46.440, 168.000],
+  ["M7", 57.240, 168.000],
+  ["M7", 68.040, 168.000],
+  ["M7", 78.840, 168.000],
+  ["M7", 89.640, 168.000],
+  ["M7", 100.440, 168.000],
+  ["M7", 111.240, 168.000],
+  ["M7", 122.040, 168.000],
+  ["M7", 132.840, 168.000],
+  ["M7", 143.640, 168.000],
+  ["M7", 154.440, 168.000],
+  ["M7", 165.240, 168.000],
+  ["M7", 176.040, 168.000]
+]

@@ -1,0 +1,20 @@
+SIGNOFF_CONFIG ?= signoff/rodeo_ktls.toml
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-run
+
+# the whole run from a clean checkout
+# every step runs even when an earlier one fails, so that one run lists every miss
+signoff: gds power-sources
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts model-match signoff-scripts-fail views-check-fails || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some step failed, see above"; fi; \
+	exit $$status
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

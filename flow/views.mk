@@ -1,0 +1,53 @@
+VIEWS = $(BUILD)/views
+VIEW_INPUTS = $(SDC_FILE) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
+.PHONY: views view-files views-check-fails model-match
+
+# one session a corner
+define timing_model
+	@VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" SETTINGS="VIEW_LIB_FILES" $(STAGE) 7_2_model_$(1) $(VIEWS)/$(DESIGN_NAME)_$(1).lib \
+	  "$(FLOW_SCRIPTS)/timing_model.tcl $(VIEW_INPUTS)" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/timing_model.tcl
+endef
+
+define view_constraints
+	@SIGNOFF_MODE=$(1) $(STAGE) 7_3_sdc_$(1) $(VIEWS)/$(DESIGN_NAME)_$(1).sdc \
+	  "$(FLOW_SCRIPTS)/view_sdc.tcl $(VIEW_INPUTS)" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/view_sdc.tcl
+endef
+
+view-files: finish
+	@$(STAGE) 7_1_abstract $(VIEWS)/$(DESIGN_NAME).lef "$(FLOW_SCRIPTS)/abstract.tcl $(BUILD)/6_final.odb" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/abstract.tcl
+	$(call timing_model,ss,$(SLOW_LIB_FILES))
+	$(call timing_model,tt,$(TYPICAL_LIB_FILES))
+	$(call timing_model,ff,$(FAST_LIB_FILES))
+	$(call view_constraints,func)
+	$(call view_constraints,shift)
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
+
+views: view-files
+	$(OPENROAD) scripts/check_views.tcl
+
+# each model against the flat block at its corner, all three even when one fails
+model-match: view-files
+	@status=0; \
+	VIEW_CORNER=ss VIEW_LIB_FILES="$(SLOW_LIB_FILES)" $(OPENROAD) scripts/model_match.tcl || status=1; \
+	VIEW_CORNER=tt VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" $(OPENROAD) scripts/model_match.tcl || status=1; \
+	VIEW_CORNER=ff VIEW_LIB_FILES="$(FAST_LIB_FILES)" $(OPENROAD) scripts/model_match.tcl || status=1; \
+	exit $$status
+
+# a fast model with the slow clock-to-output and an abstract one row short must fail both checks
+views-check-fails: view-files
+	@if VIEWS_EDIT=tests/cases/stale_views.tcl $(OPENROAD) scripts/check_views.tcl > $(BUILD)/logs/check_views_stale.log 2>&1; then \
+	  echo "check_views passed stale views"; exit 1; \
+	fi
+	@grep "FAIL abstract: size" $(BUILD)/logs/check_views_stale.log
+	@grep "FAIL models: ff clock-to-output below tt" $(BUILD)/logs/check_views_stale.log
+	@if VIEWS_EDIT=tests/cases/stale_views.tcl VIEW_CORNER=ff VIEW_LIB_FILES="$(FAST_LIB_FILES)" \
+	    $(OPENROAD) scripts/model_match.tcl > $(BUILD)/logs/model_match_stale.log 2>&1; then \
+	  echo "model_match passed a stale fast model"; exit 1; \
+	fi
+	@grep -m 3 "FAIL model ff: .* output" $(BUILD)/logs/model_match_stale.log
+	@echo "check_views and model_match failed on the stale views, as they must"

@@ -1,0 +1,165 @@
+suppress_message STA 1212
+foreach lib $::env(VIEW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(BUILD)/6_final.odb
+read_spef $::env(BUILD)/6_final.spef
+set design $::env(DESIGN_NAME)
+set corner $::env(VIEW_CORNER)
+set views $::env(BUILD)/views
+if {[info exists ::env(VIEWS_EDIT)]} {
+  source $::env(VIEWS_EDIT)
+}
+set model $views/${design}_$corner.lib
+
+# the constraints that wrote the model, with every port delay at zero against its own clock
+# the arcs then read straight from the slacks, as the flat block gives them
+set port_clocks {}
+set external_load 0.0
+set uncertainty {setup 0.0 hold 0.0}
+proc record_port_delay {args} {
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  foreach port [lindex $args end] {
+    dict set ::port_clocks [get_full_name $port] $clock
+  }
+}
+proc set_driving_cell {args} {}
+proc set_input_delay {args} {
+  record_port_delay {*}$args
+}
+proc set_output_delay {args} {
+  record_port_delay {*}$args
+}
+proc set_load {args} {
+  set ::external_load [lindex $args end-1]
+  sta::set_load {*}$args
+}
+proc set_clock_uncertainty {args} {
+  foreach check {setup hold} {
+    if {"-$check" in $args} {
+      dict set ::uncertainty $check [lindex $args end-1]
+    }
+  }
+  sta::set_clock_uncertainty {*}$args
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# both sides without the SDC's derates
+# write_timing_model sets every derate aside and the chip applies its own OCV to the model as one cell, so the
+# flat block is timed the same way here
+reset_timing_derate
+dict for {name clock} $port_clocks {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    sta::set_input_delay -clock $clock 0 $port
+  } else {
+    sta::set_output_delay -clock $clock 0 $port
+  }
+}
+read_spef $::env(BUILD)/6_final.spef
+
+# flat arcs
+# setup = period - uncertainty - slack, hold = -slack - uncertainty, clock to output = period - uncertainty - slack
+set flat {}
+dict for {name clock} $port_clocks {
+  set port [get_ports $name]
+  set period [get_property [get_clocks $clock] period]
+  set setup_slack [get_property $port slack_max]
+  set hold_slack [get_property $port slack_min]
+  set setup_uncertainty [dict get $uncertainty setup]
+  set hold_uncertainty [dict get $uncertainty hold]
+  if {[get_property $port direction] eq "input"} {
+    if {$setup_slack ne "INF"} {
+      dict set flat $name setup [expr {$period - $setup_uncertainty - $setup_slack}]
+    }
+    if {$hold_slack ne "INF"} {
+      dict set flat $name hold [expr {-$hold_slack - $hold_uncertainty}]
+    }
+  } elseif {$setup_slack ne "INF"} {
+    dict set flat $name output [expr {$period - $setup_uncertainty - $setup_slack}]
+  }
+}
+
+# model arcs, worst of rise and fall, outputs at the external load
+proc interpolate {indices values load} {
+  set last [expr {[llength $indices] - 1}]
+  for {set i 0} {$i < $last - 1 && [lindex $indices $i+1] < $load} {incr i} {}
+  set x0 [lindex $indices $i]
+  set x1 [lindex $indices $i+1]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values $i+1]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+set file [open $model]
+set text [read $file]
+close $file
+set kinds {setup_rising setup hold_rising hold rising_edge output}
+set arcs {}
+set pin ""
+set kind ""
+set table ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} continue
+  if {[regexp {^\s*related_pin\s*:\s*"?([^";]+)} $line -> related]} continue
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    set kind [expr {[dict exists $kinds $type] ? [dict get $kinds $type] : ""}]
+    if {$type eq "combinational"} {
+      puts "note: the model's combinational arc from $related to $pin is not compared"
+    }
+    continue
+  }
+  if {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table]} continue
+  if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> indices]} {
+    set indices [split [string map {" " ""} $indices] ,]
+  } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $kind ne "" && $table in {cell_rise cell_fall rise_constraint fall_constraint}} {
+    set values [split [string map {" " ""} $values] ,]
+    set value [expr {$kind eq "output" ? [interpolate $indices $values $external_load] : [lindex $values 0]}]
+    if {![dict exists $arcs $pin $kind] || $value > [dict get $arcs $pin $kind]} {
+      dict set arcs $pin $kind $value
+    }
+  }
+}
+
+# comparison
+# the specification allows 3% of the arc or 10 ps, whichever is larger
+set failures 0
+set compared 0
+set worst {setup {0 ""} hold {0 ""} output {0 ""}}
+foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $arcs]]]] {
+  foreach kind {setup hold output} {
+    set in_flat [dict exists $flat $name $kind]
+    set in_model [dict exists $arcs $name $kind]
+    if {!$in_flat && !$in_model} continue
+    if {![dict exists $port_clocks $name]} {
+      puts "note: $name has no port delay in the constraints, so its model $kind arc is not compared"
+      continue
+    }
+    if {$in_flat != $in_model} {
+      puts "FAIL model $corner: $name $kind arc only in the [expr {$in_flat ? {flat block} : {model}}]"
+      incr failures
+      continue
+    }
+    incr compared
+    set flat_value [dict get $flat $name $kind]
+    set model_value [dict get $arcs $name $kind]
+    set difference [expr {abs($model_value - $flat_value)}]
+    if {$difference > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $difference $name]
+    }
+    if {$difference > max(10.0, 0.03 * abs($flat_value))} {
+      puts [format "FAIL model %s: %s %s %.1f ps in the model, %.1f ps flat" $corner $name $kind $model_value $flat_value]
+      incr failures
+    }
+  }
+}
+dict for {kind found} $worst {
+  puts [format "%s %s: largest difference %.1f ps (%s)" $corner $kind {*}$found]
+}
+if {!$compared || $failures} {
+  puts "FAIL model $corner: $failures of $compared arcs differ from the flat block"
+  exit 1
+}
+puts "pass model $corner: $compared arcs within 3% or 10 ps of the flat block"
