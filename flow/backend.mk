@@ -26,6 +26,10 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # used, so global route leaves more of the lower layers free
 export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.45 M4 0.3 M5 0.25 M6 0.25 M7 0.25
 export ROUTE_CORES = 12
+
+# eco
+# a little setup margin for the difference between the flow's extraction and sign-off's
+export ECO_SETUP_MARGIN = 3
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_CELLS REPAIR_TNS_PERCENT
 
@@ -44,7 +48,7 @@ export SLVT_SHARE_LIMIT = 35
 # die width and height frozen with the RTL at 37cb1f4
 export FROZEN_DIE = 187.92 172.80
 
-.PHONY: cts global_route route finish gds power-sources signoff-scripts signoff-scripts-fail \
+.PHONY: cts global_route route eco finish gds power-sources signoff-scripts signoff-scripts-fail \
   power-sources-fails clock-tree clock-tree-fails vt-share vt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails \
   outline outline-fails
 
@@ -63,9 +67,15 @@ route: global_route
 	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/5_1_grt.odb" \
 	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 
-finish: route
+# timing repair on extracted parasitics, and a detailed route of what it changed
+eco: route
+	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN RCX_RULES ROUTE_CORES" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
+	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
+	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/eco.tcl
+
+finish: eco
 	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS)" $(STAGE) 6_final $(BUILD)/6_final.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
+	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_3_eco.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 
 gds: finish
