@@ -64,3 +64,16 @@ Signals use M1 to M7. M8 and M9 are left to the chip grid. The macro's supply is
 cross the macro's M7 straps. The static IR-drop analysis of the macro assumes M8 straps of each supply running
 east-west every 24 um across the macro, fed from the chip grid without drop of their own. The limit of 2% drop on each
 rail is the macro's share, and the chip's own grid drop comes on top of it.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed macro into ``build/rodeo_ktls/views``: the abstract LEF, a
+Liberty timing model for each of SS, TT and FF, the netlist, the extracted SPEF, and an SDC for each of the modes
+``func`` and ``shift``. Every signal port but ``clk`` and ``lite_clk`` is buffered inside the macro by a BUFx4, so
+the models hold for any wire that the chip attaches.
+
+Each model was written in a session with only its own corner loaded, from the constraints without the port driving
+cells, because the chip times its own drivers. The models carry no on-chip variation. The chip must apply its own
+derates to the macro as one cell, as it does for the SRAMs. ``make model-match`` compares each model with the flat
+macro timed the same way, without derates, against the specification's 3% or 10 ps.
