@@ -1,5 +1,7 @@
 include = "signoff/rodeo_ktls.limits.toml"
 design = "design.json"
+# a flat block of about 90,000 cells after the tree, whose first whole run was made with no time-out known
+patience = 3
 related_clocks = [["clk", "lite_clk"]]
 
 [files]
