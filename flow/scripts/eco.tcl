@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# the router follows every edit from here, or a resized cell crashes its callbacks
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_hold
 
@@ -46,7 +48,6 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 
 if {[llength $changed]} {
-  global_route -start_incremental
   set locked [catch {detailed_placement} message]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -82,6 +83,8 @@ if {[llength $changed]} {
   global_connect
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+} else {
+  global_route -end_incremental
 }
 
 check_placement -verbose
