@@ -31,7 +31,13 @@ foreach inst [$block getInsts] {
 }
 
 # the router follows every edit from here, or a resized cell crashes its callbacks
+# its guides no longer match the detailed routes, so changed nets are estimated from placement and the others
+# keep their extracted parasitics
 global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $::env(BUILD)/5_3_eco_before.spef
+read_spef -corner fast $::env(BUILD)/5_3_eco_before.spef
+puts "eco: worst setup slack [sta::worst_slack -max] on the extracted parasitics read again"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_hold
 
