@@ -38,8 +38,14 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(BUILD)/5_3_eco_before.spef
 read_spef -corner fast $::env(BUILD)/5_3_eco_before.spef
 puts "eco: worst setup slack [sta::worst_slack -max] on the extracted parasitics read again"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_hold
+# on this database repair_timing stops with RSZ-0074 once it reaches a net whose guide lost a pin, and what it
+# changed until then is still placed and routed below
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+if {[catch {repair_hold} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 
 # only new and resized cells move
 set changed {}
