@@ -68,14 +68,16 @@ route: global_route
 	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 
 # timing repair on extracted parasitics, and a detailed route of what it changed
+# kept out of the chain to finish: on the r9 database the resizer stopped with RSZ-0074 and the detailed route of
+# the changed nets began at 1.25 million violations and 35 GB
 eco: route
 	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN RCX_RULES ROUTE_CORES" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
 	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/eco.tcl
 
-finish: eco
+finish: route
 	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS)" $(STAGE) 6_final $(BUILD)/6_final.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_3_eco.odb" \
+	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 
 gds: finish
