@@ -55,4 +55,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
 report_design_area >> $report
-report_cell_usage >> $report
