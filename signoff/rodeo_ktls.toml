@@ -58,6 +58,17 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# ports that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axil_wstrb", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "the interface ignores axil_wstrb, and no register has a writable bit above bit 15"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "every access answers OKAY (0) or SLVERR (2), so the low bit of a response is always 0"
+
 # resets
 [[crossing]]
 scheme = "reset"
