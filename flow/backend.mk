@@ -30,6 +30,7 @@ export ROUTE_CORES = 12
 # eco
 # a little setup margin for the difference between the flow's extraction and sign-off's
 export ECO_SETUP_MARGIN = 3
+export ECO_VT_ROUNDS = 4
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_CELLS REPAIR_TNS_PERCENT
 
@@ -67,17 +68,15 @@ route: global_route
 	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/5_1_grt.odb" \
 	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 
-# timing repair on extracted parasitics, and a detailed route of what it changed
-# kept out of the chain to finish: on the r9 database the resizer stopped with RSZ-0074 and the detailed route of
-# the changed nets began at 1.25 million violations and 35 GB
+# threshold voltage swaps on extracted parasitics, which change no route
 eco: route
-	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ECO_SETUP_MARGIN RCX_RULES ROUTE_CORES" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
-	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/eco.tcl
+	@SETTINGS="$(CELL_SETTINGS) ECO_SETUP_MARGIN ECO_VT_ROUNDS RCX_RULES" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
+	  "$(LOADER) $(FLOW_SCRIPTS)/eco_vt.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/eco_vt.tcl
 
-finish: route
+finish: eco
 	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS)" $(STAGE) 6_final $(BUILD)/6_final.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
+	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_3_eco.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 
 gds: finish
