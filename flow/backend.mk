@@ -69,14 +69,16 @@ route: global_route
 	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 
 # threshold voltage swaps on extracted parasitics, which change no route
+# kept out of the chain to finish: on r9 it met setup in the flow, but sign-off then found 22,416 V1 enclosure and
+# 1,945 M2 and M3 spacing errors and 13 database wires missing from the GDS, which the unswapped database did not have
 eco: route
 	@SETTINGS="$(CELL_SETTINGS) ECO_SETUP_MARGIN ECO_VT_ROUNDS RCX_RULES" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/eco_vt.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/eco_vt.tcl
 
-finish: eco
+finish: route
 	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS)" $(STAGE) 6_final $(BUILD)/6_final.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_3_eco.odb" \
+	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 
 gds: finish
