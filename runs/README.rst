@@ -126,5 +126,16 @@ Each run below decided something about the flow or the design, and its record gi
      - not routed
      - 12,412
      - 100,142
+   * - `release <release.rst>`_
+     - r9
+     - GDS and sign-off of the frozen RTL
+     - +0.004 after the ECO (-0.014 before)
+     - 0.0
+     - +0.014 at FF
+     - 0
+     - 0
+     - 10,928
+     - 85,902
 
-Hold is taken at the fast corner before the clock tree, and is repaired after it.
+Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 are those of its
+sign-off run, on extracted parasitics and propagated clocks.
