@@ -28,6 +28,31 @@ proc read_text {path} {
 
 # ports of the routed block
 set block [ord::get_db_block]
+
+# an output that a tie cell drives, through port buffers, has no arc to give
+proc tied_output {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set ports {}
@@ -138,7 +163,7 @@ foreach corner {ss tt ff} {
   verdict [expr {[lsort -stride 2 $pins] eq [lsort -stride 2 $ports]}] models "$corner has [dict size $pins] pins with the ports' names and directions"
   set untimed {}
   dict for {name direction} $pins {
-    if {$direction eq "output" && ![dict exists $timed $name]} {
+    if {$direction eq "output" && ![dict exists $timed $name] && ![tied_output $name]} {
       lappend untimed $name
     }
   }

@@ -50,7 +50,7 @@ set_operating_conditions -analysis_type on_chip_variation
 # both sides without the SDC's derates
 # write_timing_model sets every derate aside and the chip applies its own OCV to the model as one cell, so the
 # flat block is timed the same way here
-reset_timing_derate
+unset_timing_derate
 dict for {name clock} $port_clocks {
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
