@@ -207,5 +207,33 @@ other four failures stand in the pending list.
    * - DRC violations
      - 0
 
-Not checked in this run: the project's own scripts (clock tree, SLVT share, scan shift, four-state reset, outline,
-model match) ran after the sign-off of the ECO database only, as the next section gives.
+Own checks
+----------
+
+The project's own checks ran on the same finished database, rebuilt from the detailed route after the ECO trial::
+
+    ss       6657    300.3     69.9  u_ghash/g_stream[0].u_key_gate.u_icg_clone_5/CLK u_tracker/hash_state[98]$_DFF_P_/CLK
+    tt       6657    235.8     58.8  u_ghash/g_stream[0].u_key_gate.u_icg_clone_5/CLK u_tracker/hash_state[98]$_DFF_P_/CLK
+    ff       6657    203.2     55.8  u_ghash/g_stream[0].u_key_gate.u_icg_clone_5/CLK u_align/cleared$_SDFFE_PP0P_/CLK
+    clock tree: pass
+    SCAN pass: chain 0 of 893 flip-flops, 258 bits through, inverted
+    SCAN pass: chain 7 of 91 flip-flops, 1060 bits through, inverted
+    XCHECK PASS: every control output known in 406 clk cycles
+    pass SLVT share 1.0% (at most 35%)
+    pass outline: die 187.92 x 172.80 um as frozen
+
+Against the ``gate_span`` trial on the earlier netlist, the SLVT tree brought the latest sink at SS from 364.6 to
+300.3 ps and the skew from 70.1 to 69.9 ps. All eight chains shift, the lite_clk flip-flops on chain 7. The
+early sign-off with the configuration of this run also passed (4 checks).
+
+``make views`` wrote the LEF, the three Liberty models, the netlist, SPEF and both SDCs, and its check passed. The
+model comparison agreed on every setup and hold arc and came within 10.8 ps (SS) and 7.4 ps (TT) on clock-to-output,
+but failed on 40 of 1,004 arcs at each corner: the 20 unread AXI4-Lite inputs have arcs in the flat timing and none
+in the models. The FF comparison had not finished when this record was written::
+
+    ss setup: largest difference 0.0 ps (axil_araddr[6])
+    ss hold: largest difference 0.0 ps (seg_tuser[23])
+    ss output: largest difference 10.8 ps (scan_out[2])
+    FAIL model ss: 40 of 1004 arcs differ from the flat block
+
+Every own check (clock tree, SLVT share, scan shift, four-state reset, outline, feed points) failed on its bad input.

@@ -33,9 +33,9 @@ Figures are from run r9 (`runs/release.rst`) unless the row says otherwise.
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack -13.7 ps at SS, 30 of 20,552 endpoints missing by 113 ps in all | sign-off of r9 |
 | Hold | 10 ps uncertainty, every corner | worst +14.5 ps at FF | sign-off of r9 |
-| Clock insertion and skew | at most 350 ps and 80 ps | CLOCK_TREE_RESULT | `make signoff`, r9 |
+| Clock insertion and skew | at most 350 ps and 80 ps | latest sink 300.3 ps, skew 69.9 ps at SS (235.8 and 58.8 at TT, 203.2 and 55.8 at FF) over 6,657 sinks | `scripts/clock_tree.tcl`, r9 |
 | Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 98.7 ps, 141 of 6,352 clock pins over | sign-off of r9 |
-| SLVT share | at most 35% of cells | VT_SHARE_RESULT | `make signoff`, r9 |
+| SLVT share | at most 35% of cells | 1.0% | `scripts/vt_share.tcl`, r9 |
 | Static IR drop | at most 2% per rail | 1.40% (9.8 mV) with 119 feed points a rail | sign-off of r9 |
 | Power | for the record | 64.3 mW on the workload run, 36.3 mW of it in the macros | sign-off of r9 |
 | DRC and LVS | clean | 0 violations, LVS passed | sign-off of r9 |
@@ -47,7 +47,7 @@ Figures are from run r9 (`runs/release.rst`) unless the row says otherwise.
 | East pin against its west partner | within one track | every pin within one track | r9, floorplan check |
 | Utilization at the start | 56% | 53.7% of the core at the floorplan, 58.6% with the tree and repairs | r9 |
 | Placed cells | about 50,000 planned, 100,000 ceiling | 85,902 (78,814 after synthesis) | sign-off of r9 |
-| Liberty models (SS, TT, FF) against the routed macro | 3% or 10 ps | MODEL_RESULT | `make model-match`, r9 |
+| Liberty models (SS, TT, FF) against the routed macro | 3% or 10 ps | setup and hold arcs within 0.0 ps, clock-to-output within 10.8 ps (SS) and 7.4 ps (TT); the check fails on 40 of 1,004 arcs, those of the 20 unread AXI4-Lite inputs (FF not finished) | `make model-match`, r9 |
 
 The bench, coverage and mutant figures are those of the sign-off run of r9 on the frozen RTL with the testbench of
 f8c2a7c.
@@ -70,6 +70,9 @@ slew at every clock pin.
     registers.
   - `structure` failed on two constant outputs and 20 unread inputs that the register map leaves unused. They are
     now listed with their reasons, and the check passed with them in the second sign-off run of r9.
+- `make model-match` fails at SS and TT on the 20 AXI4-Lite inputs that nothing reads, which have setup and hold
+  arcs in the flat timing and none in the models. The check must leave unread inputs out. Its FF comparison had not
+  finished when this was written. The views check passed, and every own check failed on its bad input.
 - No ECO mends the routed database. The resizer's ECO (repair, incremental global route, detailed route of the
   changed nets) failed in three ways, and an ECO of SLVT swaps alone, which met setup in the flow, left 22,416 V1
   enclosure and 1,945 M2 and M3 spacing errors in the GDS at sign-off, for a cause not yet found
