@@ -227,9 +227,9 @@ Against the ``gate_span`` trial on the earlier netlist, the SLVT tree brought th
 early sign-off with the configuration of this run also passed (4 checks).
 
 ``make views`` wrote the LEF, the three Liberty models, the netlist, SPEF and both SDCs, and its check passed. The
-model comparison agreed on every setup and hold arc and came within 10.8 ps (SS) and 7.4 ps (TT) on clock-to-output,
-but failed on 40 of 1,004 arcs at each corner: the 20 unread AXI4-Lite inputs have arcs in the flat timing and none
-in the models. The FF comparison had not finished when this record was written::
+model comparison agreed on every setup and hold arc and came within 10.8, 7.4 and 5.6 ps (SS, TT, FF) on
+clock-to-output, but failed on 40 of 1,004 arcs at each corner: the 20 unread AXI4-Lite inputs have arcs in the flat
+timing and none in the models::
 
     ss setup: largest difference 0.0 ps (axil_araddr[6])
     ss hold: largest difference 0.0 ps (seg_tuser[23])

@@ -47,7 +47,7 @@ Figures are from run r9 (`runs/release.rst`) unless the row says otherwise.
 | East pin against its west partner | within one track | every pin within one track | r9, floorplan check |
 | Utilization at the start | 56% | 53.7% of the core at the floorplan, 58.6% with the tree and repairs | r9 |
 | Placed cells | about 50,000 planned, 100,000 ceiling | 85,902 (78,814 after synthesis) | sign-off of r9 |
-| Liberty models (SS, TT, FF) against the routed macro | 3% or 10 ps | setup and hold arcs within 0.0 ps, clock-to-output within 10.8 ps (SS) and 7.4 ps (TT); the check fails on 40 of 1,004 arcs, those of the 20 unread AXI4-Lite inputs (FF not finished) | `make model-match`, r9 |
+| Liberty models (SS, TT, FF) against the routed macro | 3% or 10 ps | setup and hold arcs within 0.0 ps, clock-to-output within 10.8, 7.4 and 5.6 ps at SS, TT and FF; the check fails on 40 of 1,004 arcs at each corner, those of the 20 unread AXI4-Lite inputs | `make model-match`, r9 |
 
 The bench, coverage and mutant figures are those of the sign-off run of r9 on the frozen RTL with the testbench of
 f8c2a7c.
@@ -70,9 +70,9 @@ slew at every clock pin.
     registers.
   - `structure` failed on two constant outputs and 20 unread inputs that the register map leaves unused. They are
     now listed with their reasons, and the check passed with them in the second sign-off run of r9.
-- `make model-match` fails at SS and TT on the 20 AXI4-Lite inputs that nothing reads, which have setup and hold
-  arcs in the flat timing and none in the models. The check must leave unread inputs out. Its FF comparison had not
-  finished when this was written. The views check passed, and every own check failed on its bad input.
+- `make model-match` fails at every corner on the 20 AXI4-Lite inputs that nothing reads, which have setup and hold
+  arcs in the flat timing and none in the models. The check must leave unread inputs out. The views check passed,
+  and every own check failed on its bad input.
 - No ECO mends the routed database. The resizer's ECO (repair, incremental global route, detailed route of the
   changed nets) failed in three ways, and an ECO of SLVT swaps alone, which met setup in the flow, left 22,416 V1
   enclosure and 1,945 M2 and M3 spacing errors in the GDS at sign-off, for a cause not yet found
