@@ -10,6 +10,7 @@ export PLATFORM = asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/rodeo_ktls.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
 
 # macros
 export MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
