@@ -250,7 +250,7 @@ module ktls_align
     end else if (setup_pending) begin
       issue_stream = context_now.stream;
       if (step == STEP_START) begin
-        op_issue = context_now.ready && !context_now.start_error && op_free;
+        op_issue = !context_now.start_error && op_free;
         issue_code = OP_SET_H;
         issue_data = context_now.hash_key;
       end else if (step == STEP_RELOAD) begin
@@ -298,7 +298,8 @@ module ktls_align
   assign checkpoint_address = unit.kind == UNIT_END ? context_now.save_address : context_now.reload_address;
   assign checkpoint_write = fire && unit.kind == UNIT_END && save;
   assign checkpoint_write_accumulator = context_now.save_tag ? tag : y_now;
-  assign checkpoint_write_meta = context_now.save_meta;
+  // the top bit marks a written checkpoint
+  assign checkpoint_write_meta = {1'b1, context_now.save_meta};
 
   assign context_release = fire && unit.kind == UNIT_END;
   assign context_release_index = unit.context_index;
@@ -328,7 +329,7 @@ module ktls_align
             stream <= context_now.stream;
             segment_error <= context_now.start_error;
             block_pending <= 1'b0;
-            if (context_now.ready && (context_now.start_error || op_free)) begin
+            if (context_now.start_error || op_free) begin
               if (context_now.start_error || context_now.reload == RELOAD_NONE) begin
                 setup_done <= 1'b1;
               end else begin

@@ -71,7 +71,6 @@ package ktls_pkg;
 
   // segment context seen by the alignment unit
   typedef struct packed {
-    logic         ready;
     logic [127:0] hash_key;
     logic [63:0]  descriptor;
     logic         stream;
@@ -81,7 +80,7 @@ package ktls_pkg;
     logic         save;
     logic         save_tag;
     logic [7:0]   save_address;
-    logic [63:0]  save_meta;
+    logic [62:0]  save_meta;
   } hash_context_t;
 
   // record size state: known size (L + 5), or the high length byte of a split header

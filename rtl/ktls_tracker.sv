@@ -740,13 +740,12 @@ module ktls_tracker
         hash_register.save <= !retransmit && !walk_end_error && !segment_error;
         hash_register.save_tag <= end_in_tag;
         hash_register.save_address <= {connection, state_slot + 3'd1};
-        hash_register.save_meta <= {1'b1, walk_end_size, walk_end_offset, end_sequence};
+        hash_register.save_meta <= {walk_end_size, walk_end_offset, end_sequence};
       end else begin
         if (state == TRACK_SETUP) begin
           hash_register.hash_key <= conn_read_data[127:0];
         end
         if (walk_start) begin
-          hash_register.ready <= 1'b1;
           hash_register.descriptor <= descriptor;
           hash_register.stream <= retransmit;
           hash_register.start_error <= walk_skip;
