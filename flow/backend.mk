@@ -3,8 +3,11 @@
 export CTS_PIN_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 50
-export CTS_CLUSTER_DIAMETER = 80
+# r9's leaves of 50 flip-flops over up to 84 um reached 98.7 ps of clock-pin slew at TT against 60, so leaves are
+# smaller and each has a BUFx8
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_SINK_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_GATE_SINKS = 16
 export CTS_GATE_SPAN = 30
@@ -12,11 +15,12 @@ export CTS_TRIM_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_TRIM_STEP = 20
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE = 5
-export SETUP_MARGIN = 0
+# r9 ended global route at -6.3 ps and sign-off at -13.7 with no margin
+export SETUP_MARGIN = 10
 export HOLD_MARGIN = 20
 # the scan shift paths need most of the hold repair, and one delay cell replaces two or three buffers there
 export HOLD_BUFFER_CELLS = HB4xp67_ASAP7_75t_R
-CTS_SETTINGS := CTS_PIN_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CELL \
+CTS_SETTINGS := CTS_PIN_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SINK_BUFFER CTS_GATE_CELL \
   CTS_GATE_SINKS CTS_GATE_SPAN CTS_TRIM_BUFFER CTS_TRIM_STEP CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE SETUP_MARGIN HOLD_MARGIN \
   HOLD_BUFFER_CELLS REPAIR_TNS_PERCENT
 
@@ -31,7 +35,10 @@ export ROUTE_CORES = 12
 # a little setup margin for the difference between the flow's extraction and sign-off's
 export ECO_SETUP_MARGIN = 3
 export ECO_VT_ROUNDS = 4
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN \
+# slew and capacitance repair at global route keeps this share of Liberty's limits free for the routed wires:
+# r9 repaired with none, and 61 scan-enable pins reached 388 ps against 320 at sign-off
+export ROUTE_SLEW_MARGIN = 20
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN ROUTE_SLEW_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_CELLS REPAIR_TNS_PERCENT
 
 # finishing
@@ -69,16 +76,15 @@ route: global_route
 	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 
 # threshold voltage swaps on extracted parasitics, which change no route
-# kept out of the chain to finish: on r9 it met setup in the flow, but sign-off then found 22,416 V1 enclosure and
-# 1,945 M2 and M3 spacing errors and 13 database wires missing from the GDS, which the unswapped database did not have
+# extraction runs in a session of its own (extract.tcl), since a database saved after it broke DRC and LVS in r9
 eco: route
 	@SETTINGS="$(CELL_SETTINGS) ECO_SETUP_MARGIN ECO_VT_ROUNDS RCX_RULES" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/eco_vt.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
-	  $(OPENROAD) $(FLOW_SCRIPTS)/eco_vt.tcl
+	  "$(LOADER) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_vt.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
+	  sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl && $(OPENROAD) $(FLOW_SCRIPTS)/eco_vt.tcl'
 
-finish: route
+finish: eco
 	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS)" $(STAGE) 6_final $(BUILD)/6_final.odb \
-	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
+	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_3_eco.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 
 gds: finish

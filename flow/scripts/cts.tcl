@@ -129,6 +129,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 

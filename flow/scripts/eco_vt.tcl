@@ -5,13 +5,11 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
+file mkdir $reports
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/5_3_eco.spef
-read_spef -corner slow $::env(BUILD)/5_3_eco.spef
-read_spef -corner fast $::env(BUILD)/5_3_eco.spef
+# extracted parasitics, from the session of extract.tcl
+read_spef -corner slow $::env(BUILD)/5_2_route.spef
+read_spef -corner fast $::env(BUILD)/5_2_route.spef
 
 set report [open $reports/5_3_eco.txt w]
 puts $report "before: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"

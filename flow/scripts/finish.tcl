@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 set ::clock_tree_built 1
-load_stage $::env(BUILD)/5_2_route.odb
+load_stage $::env(BUILD)/5_3_eco.odb
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports

@@ -25,7 +25,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # repair on global route parasitics
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
