@@ -72,6 +72,12 @@ dict for {name clock} $port_clocks {
   set setup_uncertainty [dict get $uncertainty setup]
   set hold_uncertainty [dict get $uncertainty hold]
   if {[get_property $port direction] eq "input"} {
+    # an input that the block never reads (the register map's unused write bits) ends at no timing endpoint, and
+    # the model rightly has no arc for it
+    if {![llength [find_timing_paths -from $port -path_delay min_max]]} {
+      puts "note: $name reaches no register, macro or output, so it has no arc to compare"
+      continue
+    }
     if {$setup_slack ne "INF"} {
       dict set flat $name setup [expr {$period - $setup_uncertainty - $setup_slack}]
     }
