@@ -366,7 +366,7 @@ module rodeo_ktls_tb;
 
   // fetch responder
   typedef enum int {FETCH_NORMAL, FETCH_LOSE, FETCH_LATE, FETCH_SHORT, FETCH_LONG, FETCH_EMPTY,
-                    FETCH_STALE_FIRST} fetch_mode_t;
+                    FETCH_STALE_FIRST, FETCH_PREVIOUS_FIRST} fetch_mode_t;
 
   class fetch_response;
     logic [63:0] data[$];
@@ -401,6 +401,23 @@ module rodeo_ktls_tb;
   logic [10:0] fetch_last_tag = '0;
   logic [63:0] fetch_last_word = '0;
   longint unsigned fetch_last_cycle = 0;
+  logic [63:0] request_log[$];
+
+  function automatic logic [52:0] gap_word(int number, logic [31:0] gap_seq, int length);
+    return {5'(number), 16'(length), gap_seq};
+  endfunction
+
+  // the gap requests made since the log was last emptied, without their tags
+  function automatic void expect_requests(string label, logic [52:0] wanted[$]);
+    bit same = request_log.size() == wanted.size();
+    foreach (wanted[i]) if (same && request_log[i][52:0] != wanted[i]) same = 0;
+    report(same, $sformatf("%s: %0d gap requests, %0d expected", label, request_log.size(), wanted.size()));
+    if (!same) begin
+      foreach (request_log[i]) $display("  requested %014h", request_log[i][52:0]);
+      foreach (wanted[i]) $display("  expected  %014h", wanted[i]);
+    end
+    request_log.delete();
+  endfunction
 
   function automatic fetch_response stale_response(logic [63:0] word, int bytes);
     fetch_response stale = new();
@@ -422,6 +439,7 @@ module rodeo_ktls_tb;
     int gap_length = word[47:32];
     int number = word[52:48];
     logic [10:0] request_tag = word[63:53];
+    logic [63:0] previous_word = fetch_last_word;
     fetch_mode_t mode = fetch_plan.size() != 0 ? fetch_plan.pop_front() : FETCH_NORMAL;
     fetch_response reply = new();
     connection_model stream = connection[number];
@@ -437,6 +455,7 @@ module rodeo_ktls_tb;
     fetch_last_tag = request_tag;
     fetch_last_word = word;
     fetch_last_cycle = cycle;
+    request_log.push_back(word);
     check(gap_length != 0, "fetch request for zero bytes");
 
     // the request must close the gap in front of a queued retransmission
@@ -494,6 +513,23 @@ module rodeo_ktls_tb;
       fetch_response stale = stale_response(stale_word, 20);
       stale.start_cycle = reply.start_cycle;
       response_queue.push_back(stale);
+    end
+
+    // the TX DMA answers the previous request only now, with other bytes, so the
+    // tag of this gap's segment shows which of the two responses was taken
+    if (mode == FETCH_PREVIOUS_FIRST) begin
+      fetch_response late = new();
+      report(previous_word[52:0] == word[52:0],
+             $sformatf("request %016h asks for the gap of the previous request %016h", word, previous_word));
+      late.stale = 1;
+      late.start_cycle = reply.start_cycle;
+      late.data.push_back(previous_word);
+      late.keep.push_back(8'hff);
+      for (int i = 1; i < reply.data.size(); i++) begin
+        late.data.push_back(~reply.data[i]);
+        late.keep.push_back(reply.keep[i]);
+      end
+      response_queue.push_back(late);
     end
     response_queue.push_back(reply);
   endfunction
@@ -1277,6 +1313,55 @@ module rodeo_ktls_tb;
     void'(traffic.retransmit(8, 3500, stream.stream_end() - 3500));
     wait_idle();
     section("fresh segments sent again from older checkpoints");
+
+    // record 1 starts inside the second segment and is first checkpointed at its end,
+    // so the newest checkpoint ahead of these retransmissions holds record 0's
+    // finished tag, and it lies at the first tag byte or at tag byte 9
+    for (int split = 0; split <= 9; split += 9) begin
+      logic [52:0] wanted[$];
+      logic [31:0] record_start;
+      traffic.load(10, 0, $urandom());
+      stream = connection[10];
+      stream.add_record(300);
+      stream.add_record(300);
+      stream.add_record(300);
+      void'(traffic.fresh(10, stream.tag_first(0) + split));
+      void'(traffic.fresh(10, 500 - stream.sent));
+      void'(traffic.fresh(10, 800 - stream.sent));
+      wait_idle();
+      request_log.delete();
+      void'(traffic.retransmit(10, stream.record_first[1] + 2, 400));
+      void'(traffic.retransmit(10, 400, 300));
+      wait_idle();
+      record_start = stream.seq_at(stream.record_first[1]);
+      wanted.push_back(gap_word(10, record_start, 2));
+      wanted.push_back(gap_word(10, record_start, 400 - stream.record_first[1]));
+      expect_requests($sformatf("gaps from record 1's first header byte, segment 0 ending at tag byte %0d", split),
+                      wanted);
+    end
+    section("retransmission in record 1 behind a checkpoint in record 0's tag");
+
+    // nine checkpoints, so the last fresh segment writes over record 0's slot while the
+    // retransmission of record 0's tag waits behind it. The retransmission scans only
+    // after that segment has left, so the finished tag is gone and the gap starts at
+    // record 0's first header byte
+    traffic.load(9, 1, $urandom());
+    stream = connection[9];
+    stream.add_record(200);
+    for (int i = 0; i < 8; i++) stream.add_record(40);
+    void'(traffic.fresh(9, stream.tag_first(0)));
+    for (int i = 0; i < 7; i++) void'(traffic.fresh(9, 50));
+    wait_idle();
+    request_log.delete();
+    void'(traffic.fresh(9, 50));
+    void'(traffic.retransmit(9, stream.tag_first(0), TAG_BYTES + 30));
+    wait_idle();
+    begin
+      logic [52:0] wanted[$];
+      wanted.push_back(gap_word(9, stream.seq_at(0), stream.tag_first(0)));
+      expect_requests("gap from record 0's first header byte", wanted);
+    end
+    section("retransmission of record 0's tag behind the segment that reuses its slot");
     check_registers();
   endtask
 
@@ -1851,6 +1936,74 @@ module rodeo_ktls_tb;
       check_registers();
     end
     section("loads and traffic after both resets");
+
+    // two fresh segments after rst_n, the first presented during the reset. The first
+    // continues at the latest checkpoint, which the SRAMs still hold
+    begin
+      connection_model stream;
+      ktls_packet first_packet;
+      ktls_packet first_expected;
+      ktls_packet second_packet;
+      ktls_packet second_expected;
+      traffic.load(7, 0, $urandom());
+      stream = connection[7];
+      stream.add_record(2000);
+      void'(traffic.fresh(7, 700));
+      wait_idle();
+      traffic.build_fresh(stream, 700, 600, first_packet, first_expected);
+      traffic.build_fresh(stream, 1300, 40, second_packet, second_expected);
+      pulse_resets(1, 0, 0.3 * period_ns, first_packet);
+      traffic.mark_error(first_expected, ERROR_UNLOADED, 0);
+      traffic.mark_error(second_expected, ERROR_UNLOADED, 0);
+      expect_queue.push_back(first_expected);
+      traffic.send(second_packet, second_expected);
+      enable_engine();
+      wait_idle();
+      section("fresh segments after rst_n leave as UNLOADED in intake order");
+      check_registers();
+    end
+
+    // a retransmission context taken before rst_n and its segment after it. Right after
+    // the reset the connection is unloaded, and UNLOADED is checked before LENGTH_MISMATCH
+    begin
+      connection_model stream;
+      ktls_packet context_packet;
+      ktls_packet segment;
+      ktls_packet expected;
+      traffic.load(8, 1, $urandom());
+      stream = connection[8];
+      stream.add_record(1000);
+      void'(traffic.fresh(8, stream.stream_end()));
+      wait_idle();
+      traffic.build_retransmit(stream, 100, 200, context_packet, segment, expected);
+      traffic.send(context_packet);
+      while (intake_queue.size() != 0 || intake_packet != null) @(posedge clk);
+      repeat (10) @(posedge clk);
+      pulse_resets(1, 0, 0.7 * period_ns, segment);
+      traffic.mark_error(expected, ERROR_UNLOADED, 0);
+      expect_queue.push_back(expected);
+      enable_engine();
+      wait_idle();
+      section("retransmitted segment alone after rst_n leaves as UNLOADED");
+      check_registers();
+
+      // the same with the connection loaded again between the reset and the segment
+      traffic.send(stream.load_packet());
+      expect_connections[8] = 1'b1;
+      wait_idle();
+      traffic.build_retransmit(stream, 100, 200, context_packet, segment, expected);
+      traffic.send(context_packet);
+      while (intake_queue.size() != 0 || intake_packet != null) @(posedge clk);
+      repeat (10) @(posedge clk);
+      pulse_resets(1, 0, 0.7 * period_ns, stream.load_packet());
+      expect_connections[8] = 1'b1;
+      traffic.mark_error(expected, ERROR_LENGTH_MISMATCH, 0);
+      traffic.send(segment, expected);
+      enable_engine();
+      wait_idle();
+      section("retransmitted segment alone after rst_n and a reload leaves as LENGTH_MISMATCH");
+      check_registers();
+    end
   endtask
 
   task automatic test_fetch();
@@ -1896,6 +2049,16 @@ module rodeo_ktls_tb;
     void'(traffic.retransmit(14, 3300, 800));
     wait_idle();
     section("late gap response is discarded");
+
+    // the TX DMA still holds the timed-out request and answers it after the same
+    // retransmission has asked for the same gap again
+    fetch_plan.push_back(FETCH_LOSE);
+    fetch_plan.push_back(FETCH_PREVIOUS_FIRST);
+    expected = traffic.retransmit(14, 3000, 1100);
+    traffic.mark_error(expected, ERROR_GAP_TIMEOUT, traffic.beat_of(3000, stream.tag_first(0)));
+    void'(traffic.retransmit(14, 3000, 1100));
+    wait_idle();
+    section("late response to a timed-out request for the same gap is discarded");
     check_registers();
     clear_status();
 
@@ -1939,10 +2102,31 @@ module rodeo_ktls_tb;
     void'(traffic.fresh(14, stream.stream_end() - stream.sent));
     wait_idle();
     fetch_plan.push_back(FETCH_STALE_FIRST);
-    void'(traffic.retransmit(14, 2000, 1000));
+    void'(traffic.retransmit(14, 2000, 1021));
     wait_idle();
     fetch_stale_word = '0;
     section("responses from before rst_n are discarded");
+    check_registers();
+
+    // a request cut by rst_n that the TX DMA still holds, answered after the reload
+    // while the same retransmission asks for the same gap from the record start
+    traffic.load(17, 1, $urandom());
+    stream = connection[17];
+    stream.add_record(600);
+    void'(traffic.fresh(17, stream.stream_end()));
+    wait_idle();
+    fetch_plan.push_back(FETCH_LOSE);
+    void'(traffic.retransmit(17, 300, 321));
+    while (fetch_plan.size() != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    pulse_resets(1, 0, 0.5 * period_ns, stream.load_packet());
+    expect_connections[17] = 1'b1;
+    enable_engine();
+    wait_idle();
+    fetch_plan.push_back(FETCH_PREVIOUS_FIRST);
+    void'(traffic.retransmit(17, 300, 321));
+    wait_idle();
+    section("response to a request cut by rst_n is discarded on the same gap");
     check_registers();
   endtask
 
