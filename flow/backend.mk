@@ -32,8 +32,8 @@ export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.45 M4 0.3 M5 0.25 M6 0.25 M7 0.25
 export ROUTE_CORES = 12
 
 # eco
-# a little setup margin for the difference between the flow's extraction and sign-off's
-export ECO_SETUP_MARGIN = 3
+# sign-off read the r9 swaps 8.4 ps worse than the flow (+3.8 against -4.6 ps), so the swaps aim 12 ps above zero
+export ECO_SETUP_MARGIN = 12
 export ECO_VT_ROUNDS = 4
 # slew and capacitance repair at global route keeps this share of Liberty's limits free for the routed wires:
 # r9 repaired with none, and 61 scan-enable pins reached 388 ps against 320 at sign-off
