@@ -46,7 +46,7 @@ synth:
 	  cp $(ORFS_HOME)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt'
 
 floorplan: synth
-	@SETTINGS="$(CELL_SETTINGS) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE" $(STAGE) 2_1_floorplan $(BUILD)/2_1_floorplan.odb "$(LOADER) $(FLOW_SCRIPTS)/floorplan.tcl $(BUILD)/1_synth.v" \
+	@SETTINGS="$(CELL_SETTINGS) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE FROZEN_DIE" $(STAGE) 2_1_floorplan $(BUILD)/2_1_floorplan.odb "$(LOADER) $(FLOW_SCRIPTS)/floorplan.tcl $(BUILD)/1_synth.v" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl
 
 macros: floorplan

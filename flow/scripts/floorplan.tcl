@@ -47,6 +47,15 @@ set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# frozen outline
+# the die was fixed with the RTL, so a later netlist keeps it and only the utilization follows
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+  puts [format "derived die %.2f x %.2f um, frozen die %s um" $die_width $die_height $::env(FROZEN_DIE)]
+  lassign $::env(FROZEN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
+
 set report [open $::env(BUILD)/reports/2_1_floorplan.txt w]
 foreach channel [list stdout $report] {
   puts $channel [format "synthesized cell area      %9.1f um2 (%d cells)" $cell_area [llength [$block getInsts]]]
