@@ -37,6 +37,7 @@ package ktls_tb_model;
 
   localparam int HEADER_BYTES = 5;
   localparam int TAG_BYTES = 16;
+  localparam int CHECKPOINT_SLOTS = 8;
   localparam int MIN_RECORD_LENGTH = 17;
   localparam int MAX_RECORD_LENGTH = 16640;
 

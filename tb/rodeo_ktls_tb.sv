@@ -101,6 +101,7 @@ module rodeo_ktls_tb;
   endfunction
 
   task automatic finish_run();
+    close_run_expectations();
     $display("%0d checks, %0d failed", checks, failures);
     if (failures == 0 && checks > 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d", failures);
@@ -242,11 +243,21 @@ module rodeo_ktls_tb;
   int section_packets = 0;
   int section_failures = 0;
 
+  // expectations that a wait for idle found unmet, reported under the next label
+  string unmet[$];
+
+  function automatic void close_expectations(string label);
+    foreach (unmet[i]) check(0, $sformatf("%s: %s", label, unmet[i]));
+    unmet.delete();
+  endfunction
+
   // one result line for the packets checked since the last one
   function automatic void section(string label);
-    report(packet_failures == section_failures, $sformatf("%s: %0d packets, %0d wrong", label,
-                                                        packets_checked - section_packets,
-                                                        packet_failures - section_failures));
+    int missing = unmet.size();
+    report(packet_failures == section_failures && missing == 0,
+           $sformatf("%s: %0d packets, %0d wrong, %0d expectations unmet", label, packets_checked - section_packets,
+                     packet_failures - section_failures, missing));
+    close_expectations(label);
     section_packets = packets_checked;
     section_failures = packet_failures;
   endfunction
@@ -382,7 +393,13 @@ module rodeo_ktls_tb;
     logic [31:0] allowed[$];
     logic [31:0] latest = '0;
     bit strict = 0;
+    bit required = 0;
     ktls_packet packet;
+
+    function string text();
+      return $sformatf("no gap request for %s (connection %0d, gap ending at sequence %08h)", packet.name, connection,
+                       end_seq);
+    endfunction
   endclass
 
   connection_model connection[32];
@@ -801,13 +818,32 @@ module rodeo_ktls_tb;
     end
   end
 
+  // gaps and planned responses that no request met
+  function automatic void collect_unmet();
+    foreach (gap_queue[i]) if (gap_queue[i].required) unmet.push_back(gap_queue[i].text());
+    foreach (fetch_plan[i]) begin
+      unmet.push_back($sformatf("no gap request took the planned response %s", fetch_plan[i].name()));
+    end
+    gap_queue.delete();
+    fetch_plan.delete();
+  endfunction
+
+  function automatic void close_run_expectations();
+    collect_unmet();
+    if (expect_queue.size() != 0) unmet.push_back($sformatf("%0d packets expected at the output, the first %s",
+                                                            expect_queue.size(), expect_queue[0].name));
+    if (intake_queue.size() != 0 || intake_packet != null) unmet.push_back("packets left at the intake");
+    if (response_queue.size() != 0 || response != null) unmet.push_back("fetch responses left untaken");
+    close_expectations("end of run");
+  endfunction
+
   task automatic wait_idle(int limit = 200000);
     quiet_cycles = 0;
     idle_limit = limit;
     idle_deadline = cycle + limit;
     while (quiet_cycles < 40) @(posedge clk);
     idle_deadline = 0;
-    gap_queue.delete();
+    collect_unmet();
   endtask
 
   // packets and their expected output, built from the connections' streams
@@ -914,10 +950,14 @@ module rodeo_ktls_tb;
       expected.add_bytes(stream.expected, first, length);
     endfunction
 
-    // the gap request that a retransmission reaching its first tag byte may make
+    // the gap request of a retransmission that reaches its first tag byte. It is required
+    // unless the record start, or a checkpoint at the segment or inside the tag that is
+    // still among the connection's last eight, leaves no gap
     function void expect_gap(connection_model stream, int first, int length, ktls_packet expected);
       int index = stream.record_at(first);
       int record_first = stream.record_first[index];
+      int reach = first < stream.tag_first(index) ? first : stream.tag_first(index);
+      bit closed = first == record_first;
       int latest = record_first;
       bit latest_recent = 1;
       gap_expectation gap;
@@ -931,6 +971,7 @@ module rodeo_ktls_tb;
       foreach (stream.boundary[i]) begin
         if (stream.boundary[i] > record_first && stream.boundary[i] <= first) begin
           gap.allowed.push_back(stream.seq_at(stream.boundary[i]));
+          if (stream.boundary[i] >= reach && i >= stream.boundary.size() - CHECKPOINT_SLOTS) closed = 1;
           if (stream.boundary[i] > latest) begin
             latest = stream.boundary[i];
             latest_recent = i >= stream.boundary.size() - 4;
@@ -939,6 +980,7 @@ module rodeo_ktls_tb;
       end
       gap.latest = stream.seq_at(latest);
       gap.strict = latest_recent;
+      gap.required = !closed;
       gap_queue.push_back(gap);
     endfunction
 
@@ -1468,6 +1510,7 @@ module rodeo_ktls_tb;
   task automatic check_error_case(int error_bit, string label, int errors = 1);
     logic [31:0] value;
     wait_idle();
+    close_expectations(label);
     repeat (64) @(posedge clk);
     read_register(REG_ERROR_STATUS, value);
     expect_value(value, 32'h1 << error_bit, {label, ": ERROR_STATUS"});
