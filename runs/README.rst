@@ -137,5 +137,17 @@ Each run below decided something about the flow or the design, and its record gi
      - 10,928
      - 85,902
 
-Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 are those of its
-sign-off run, on extracted parasitics and propagated clocks.
+   * - `kept_registers <kept_registers.rst>`_
+     - r10
+     - GDS and sign-off with every register kept, the ECO in the chain
+     - +0.012 after the ECO (-0.035 before)
+     - 0.0
+     - +0.010 at FF
+     - 0
+     - 0 from the router, 1 from the deck
+     - 11,166
+     - 88,106
+
+Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 and r10 are those
+of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,
+since its sign-off ran on the database without the ECO.

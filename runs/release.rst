@@ -116,7 +116,8 @@ endpoints, 5.3 ps in all), but its GDS failed DRC and LVS, which the database wi
     fail rule/V1.M2.EN.2: 22416 of 'enclosure of V1 by M2 on one side : 5nm' ...
 
 The cause was not found in the time of this run, so the chain to ``finish`` leaves the ECO out, and the figures
-below are those of the database without it.
+below are those of the database without it. Run r10 (``kept_registers.rst``) found it: the ECO saved its database
+after extraction, which rewrites the wires.
 
 Timing
 ------
