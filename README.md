@@ -73,7 +73,9 @@ slew at every clock pin.
   paths from the keystream buffer through the alignment unit to the egress data registers. The ECO's 434 SLVT swaps
   closed it (+12.1 ps at sign-off). The global route stage should repair again after its last incremental route.
 - The ECO looks each cell of a failing path up in the database by its timing name and skips one that it does not
-  find, without a message. Whether names with brackets (most flip-flops) are found was not checked.
+  find, without a message. A check on the r10 routed database found none of 2,000 cells whose names hold brackets,
+  so flip-flops and every cell under a generate block (`u_ring/g_stage[0]...`) are never swapped. The lookup should
+  go through the timer's own map from its cells to the database's.
 - Three mutants survive the testbench. Two are out of reach of any input: the `UNIT_HEADER` term of the GHASH
   multiply select in `ktls_align` (the record walker never builds a unit of a third kind that ends a block), and a
   bit of the payload FIFO's almost-full compare (the 8-entry unit queue keeps the 128-entry FIFO under 8 beats, so the
