@@ -1,7 +1,7 @@
 # Rodeo-KTLS block implementation specification: targets
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 100000                 # ceiling on the planned size: twice the 50,000 placed cells first planned
 
 [limits]
 ir_drop_pct = 2.0              # static drop per rail
@@ -91,3 +91,8 @@ min = 17.9
 [[goal]]
 figure = "bench_aes256_first_beat_cycles"
 max = 38
+
+# outline fixed at RTL freeze: 56% starting utilization, width 1.09 times height (187.92 x 172.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 32473
