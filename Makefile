@@ -26,7 +26,7 @@ export FAST_LIB_FILES := $(call corner_libs,FF) $(ADDITIONAL_LIBS)
 
 STAGE := flow/scripts/stage.sh
 CELL_SETTINGS := FLOW_VT DONT_USE_CELLS
-OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 LOADER := $(FLOW_SCRIPTS)/load.tcl
 ORFS_HOME := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
@@ -70,19 +70,19 @@ scan: taps
 	  $(OPENROAD) $(FLOW_SCRIPTS)/scan.tcl
 
 stitch: scan
-	@SETTINGS="$(CELL_SETTINGS) SCAN_CHAINS LITE_CHAIN PLACE_DENSITY NUM_CORES" $(STAGE) 3_1_stitch $(BUILD)/3_1_stitched.odb "$(LOADER) $(FLOW_SCRIPTS)/netlist.tcl $(FLOW_SCRIPTS)/stitch.tcl $(BUILD)/2_6_scan.odb" \
+	@SETTINGS="$(CELL_SETTINGS) SCAN_CHAINS LITE_CHAIN PLACE_DENSITY FLOW_THREADS" $(STAGE) 3_1_stitch $(BUILD)/3_1_stitched.odb "$(LOADER) $(FLOW_SCRIPTS)/netlist.tcl $(FLOW_SCRIPTS)/stitch.tcl $(BUILD)/2_6_scan.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/stitch.tcl
 
 global_place: stitch
-	@SETTINGS="$(CELL_SETTINGS) PLACE_DENSITY CELL_PAD MAX_FANOUT NUM_CORES" $(STAGE) 3_2_global_place $(BUILD)/3_2_place.odb "$(LOADER) $(FLOW_SCRIPTS)/global_place.tcl $(SDC_FILE) $(BUILD)/3_1_stitched.odb" \
+	@SETTINGS="$(CELL_SETTINGS) PLACE_DENSITY CELL_PAD MAX_FANOUT FLOW_THREADS" $(STAGE) 3_2_global_place $(BUILD)/3_2_place.odb "$(LOADER) $(FLOW_SCRIPTS)/global_place.tcl $(SDC_FILE) $(BUILD)/3_1_stitched.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl
 
 resize: global_place
-	@SETTINGS="$(CELL_SETTINGS) PORT_BUFFER MAX_FANOUT NUM_CORES" $(STAGE) 3_3_resize $(BUILD)/3_3_resized.odb "$(LOADER) $(FLOW_SCRIPTS)/resize.tcl $(SDC_FILE) $(BUILD)/3_2_place.odb" \
+	@SETTINGS="$(CELL_SETTINGS) PORT_BUFFER MAX_FANOUT FLOW_THREADS" $(STAGE) 3_3_resize $(BUILD)/3_3_resized.odb "$(LOADER) $(FLOW_SCRIPTS)/resize.tcl $(SDC_FILE) $(BUILD)/3_2_place.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/resize.tcl
 
 repair: resize
-	@SETTINGS="$(CELL_SETTINGS) REPAIR_TNS_PERCENT REPAIR_PASSES MAX_FANOUT NUM_CORES" $(STAGE) 3_4_repair $(BUILD)/3_4_placed.odb "$(LOADER) $(FLOW_SCRIPTS)/repair.tcl $(SDC_FILE) $(BUILD)/3_3_resized.odb" \
+	@SETTINGS="$(CELL_SETTINGS) REPAIR_TNS_PERCENT REPAIR_PASSES MAX_FANOUT FLOW_THREADS" $(STAGE) 3_4_repair $(BUILD)/3_4_placed.odb "$(LOADER) $(FLOW_SCRIPTS)/repair.tcl $(SDC_FILE) $(BUILD)/3_3_resized.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/repair.tcl
 
 flow_checks: repair

@@ -29,7 +29,6 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # M2 and M3 took nearly all the detailed-route violations at a flat 0.25 while M5 to M7 stood under a third
 # used, so global route leaves more of the lower layers free
 export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.45 M4 0.3 M5 0.25 M6 0.25 M7 0.25
-export ROUTE_CORES = 12
 
 # eco
 # sign-off read the r9 swaps 8.4 ps worse than the flow (+3.8 against -4.6 ps), so the swaps aim 12 ps above zero
@@ -61,29 +60,29 @@ export FROZEN_DIE = 187.92 172.80
   outline outline-fails
 
 cts: repair
-	@SETTINGS="$(CELL_SETTINGS) $(CTS_SETTINGS) NUM_CORES" $(STAGE) 4_1_cts $(BUILD)/4_1_cts.odb \
+	@SETTINGS="$(CELL_SETTINGS) $(CTS_SETTINGS) FLOW_THREADS" $(STAGE) 4_1_cts $(BUILD)/4_1_cts.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/netlist.tcl $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/cts.tcl $(SDC_FILE) $(BUILD)/3_4_placed.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl
 
 global_route: cts
-	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) NUM_CORES" ROUTE_STEP=global $(STAGE) 5_1_global_route $(BUILD)/5_1_grt.odb \
+	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) FLOW_THREADS" ROUTE_STEP=global $(STAGE) 5_1_global_route $(BUILD)/5_1_grt.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/4_1_cts.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
 
 route: global_route
-	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ROUTE_CORES" ROUTE_STEP=detailed $(STAGE) 5_2_route $(BUILD)/5_2_route.odb \
+	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ROUTE_THREADS" ROUTE_STEP=detailed $(STAGE) 5_2_route $(BUILD)/5_2_route.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/5_1_grt.odb" \
-	  $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
+	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 
 # threshold voltage swaps on extracted parasitics, which change no route
 # extraction runs in a session of its own (extract.tcl), since a database saved after it broke DRC and LVS in r9
 eco: route
-	@SETTINGS="$(CELL_SETTINGS) ECO_SETUP_MARGIN ECO_VT_ROUNDS RCX_RULES" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
+	@SETTINGS="$(CELL_SETTINGS) ECO_SETUP_MARGIN ECO_VT_ROUNDS RCX_RULES FLOW_THREADS" $(STAGE) 5_3_eco $(BUILD)/5_3_eco.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_vt.tcl $(SDC_FILE) $(BUILD)/5_2_route.odb" \
 	  sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl && $(OPENROAD) $(FLOW_SCRIPTS)/eco_vt.tcl'
 
 finish: eco
-	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS)" $(STAGE) 6_final $(BUILD)/6_final.odb \
+	@SETTINGS="$(CELL_SETTINGS) $(FINISH_SETTINGS) FLOW_THREADS" $(STAGE) 6_final $(BUILD)/6_final.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/finish.tcl $(SDC_FILE) $(BUILD)/5_3_eco.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 

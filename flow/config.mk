@@ -6,6 +6,12 @@ export DESIGN_NAME = rodeo_ktls
 export DESIGN_NICKNAME = rodeo_ktls
 export PLATFORM = asap7
 
+# threads
+# the placer, the resizer and the router give other results at another thread count, so each stage runs at a
+# fixed count whatever NUM_CORES a caller gives, and CI, make signoff and a rerun share their stamps
+export FLOW_THREADS = 8
+export ROUTE_THREADS = 12
+
 # sources
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/rodeo_ktls.sdc
