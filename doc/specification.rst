@@ -465,9 +465,45 @@ beat with ``out_tready`` high. Both figures are within the limit.
 Ring size
 ^^^^^^^^^
 
-``ROUND_STAGES`` is 2. The ring synthesizes to about 21,000 cells at two stages and 32,700 at three, and the whole
-block came to 78,821 cells after synthesis at two stages (run r9) against a planned 50,000, so three stages would move the
-design further from the plan. Two stages meet both throughput targets.
+``ROUND_STAGES`` is 2. The ring synthesizes to about 21,700 cells at two stages and 32,700 at three. Two stages meet
+both throughput targets, and three would add about 11,000 cells for no gain in either.
+
+Block size
+^^^^^^^^^^
+
+The first plan estimated about 50,000 placed cells. The planned size was corrected at first synthesis to the size
+measured at two round stages. The ring and the GHASH unit came within 25% of their estimates, while the record
+tracker, the work unit queue and the alignment unit came to several times theirs (run r1). The specification's ceiling on the planned size is 100,000 cells. Synthesis of the current RTL (run r11) gives
+80,581 cells, without the seven macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Unit
+     - Cells
+   * - GHASH unit (``u_ghash``), of which 17,985 in the digit multiplier
+     - 21,825
+   * - Cipher ring (``u_ring``), of which 19,104 in the 32 S-boxes
+     - 21,665
+   * - Record tracker (``u_tracker``), with the record walker
+     - 13,471
+   * - Alignment unit (``u_align``)
+     - 10,147
+   * - Register block (``u_regs``)
+     - 2,088
+   * - Counter generator (``u_ctr_gen``)
+     - 1,833
+   * - Fetch port (``u_fetch_port``)
+     - 1,604
+   * - Keystream buffer (``u_keystream_buffer``)
+     - 1,439
+   * - Intake, unit queue, payload FIFO control, egress and the top level, flattened by synthesis
+     - 6,509
+   * - Total
+     - 80,581
+
+The clock tree, scan, port buffers and timing repair bring the placed design to about 88,000 cells.
 
 Port budgets
 ^^^^^^^^^^^^
