@@ -37,7 +37,10 @@ export ECO_VT_ROUNDS = 4
 # slew and capacitance repair at global route keeps this share of Liberty's limits free for the routed wires:
 # r9 repaired with none, and 61 scan-enable pins reached 388 ps against 320 at sign-off
 export ROUTE_SLEW_MARGIN = 20
+# rounds of timing repair at global route, each on the routes that the last one left
+export ROUTE_REPAIR_ROUNDS = 3
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN ROUTE_SLEW_MARGIN \
+  ROUTE_REPAIR_ROUNDS \
   HOLD_MARGIN HOLD_BUFFER_CELLS REPAIR_TNS_PERCENT
 
 # finishing

@@ -29,12 +29,24 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
-  repair_hold
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+  # timing repair, repeated on the routes that follow it
+  # in r10 the repair reached +10 ps, and the legalization and incremental route after it left -41 ps,
+  # so the repair runs again on each new route until setup holds or the rounds run out
+  for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+    estimate_parasitics -global_routing
+    set before [sta::worst_slack -max]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
+    repair_hold
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing_$round.rpt
+    estimate_parasitics -global_routing
+    set after [sta::worst_slack -max]
+    puts [format "route repair round %d: worst setup slack %.1f ps before, %.1f ps after the incremental route" \
+      $round $before $after]
+    if {$after >= 0} break
+  }
   check_placement -verbose
 
   estimate_parasitics -global_routing
