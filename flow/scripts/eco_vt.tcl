@@ -3,7 +3,6 @@ set ::clock_tree_built 1
 load_stage $::env(BUILD)/5_2_route.odb
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
@@ -11,66 +10,148 @@ file mkdir $reports
 read_spef -corner slow $::env(BUILD)/5_2_route.spef
 read_spef -corner fast $::env(BUILD)/5_2_route.spef
 
+if {[info exists ::env(ECO_EDIT)]} {
+  source $::env(ECO_EDIT)
+}
+
 set report [open $reports/5_3_eco.txt w]
-puts $report "before: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
+proc note {line} {
+  puts $line
+  puts $::report $line
+}
+
+proc timing {} {
+  format "setup %.2f ps at SS (tns %.2f), hold %.2f ps at FF" [sta::worst_slack -max -scene slow] \
+    [sta::total_negative_slack -max -scene slow] [sta::worst_slack -min -scene fast]
+}
+
+# cells go through the timer's own map to the database, since a timing name can differ from the database name
+# of the same cell (brackets are escaped in the database)
+proc database_cell {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL"} {
+    error "ECO FAIL: [get_full_name $pin] has no cell in the database"
+  }
+  return $inst
+}
+
+proc kind {inst} {
+  set cell [$inst liberty_cell]
+  if {[[[sta::sta_to_db_inst $inst] getMaster] isSequential]} {
+    return flip-flops
+  } elseif {[$cell is_buffer] || [$cell is_inverter]} {
+    return "buffers and inverters"
+  }
+  return "other cells"
+}
+
+proc clock_tree_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc to_slvt {inst stem} {
+  set twin [get_lib_cells -quiet ${stem}SL]
+  if {![llength $twin] || ![replace_cell $inst [lindex $twin 0]]} {
+    error "ECO FAIL: [get_full_name $inst] ([[$inst liberty_cell] name]) has no SLVT twin to take"
+  }
+}
+
+set kinds {flip-flops "buffers and inverters" "other cells"}
+set totals [dict create]
+foreach kind $kinds {
+  dict set totals $kind 0
+}
+proc by_kind {counts} {
+  set parts {}
+  foreach kind $::kinds {
+    lappend parts "$kind [dict get $counts $kind]"
+  }
+  join $parts ", "
+}
+
+note "before: [timing]"
 
 # threshold voltage swaps on the failing paths
 # an LVT or RVT cell and its SLVT twin share one layout, so the routes stay as they are and only the GDS changes
-# clock gates, delay cells and clock tree cells keep their flavour
-set swapped 0
+# clock gates, delay cells and clock-tree cells keep their flavour
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN)]
   if {![llength $ends]} break
-  set count 0
+  set counts [dict create]
+  foreach kind $kinds {
+    dict set counts $kind 0
+  }
+  set kept {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[$pin is_top_level_port]} continue
+      set inst [database_cell $pin]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor] || [regexp {^(ICG|HB)} $master]} continue
-      set clock 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock 1
-        }
+      if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
+      if {[regexp {^(ICG|HB)} $master] || [clock_tree_cell $inst]} {
+        dict set kept [$inst getName] 1
+        continue
       }
-      if {$clock} continue
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells ${stem}SL] 0]
-      incr count
+      set kind [kind [$pin instance]]
+      to_slvt [$pin instance] $stem
+      dict incr counts $kind
+      dict incr totals $kind
     }
   }
-  incr swapped $count
-  puts $report "round $round: [llength $ends] endpoints within the margin, $count cells to SLVT, setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+  set count [tcl::mathop::+ {*}[dict values $counts]]
+  note "round $round: [llength $ends] endpoints within $::env(ECO_SETUP_MARGIN) ps, $count cells to SLVT\
+    ([by_kind $counts]), [dict size $kept] clock-tree cells, clock gates and delay cells kept, [timing]"
   if {!$count} break
 }
+
 # slew misses on the routed wires
 # the driver of each pin over Liberty's limit takes its SLVT twin, a hold delay cell too, which drives harder with
 # the same layout (r10: an HB4xp67 that hold repair put on a scan input reached 360 ps against 320)
+# the timer has no list of these pins, so they are read from its report and looked up by the same names
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set drivers {}
 foreach line [split $slew_report \n] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "ECO FAIL: the timer has no pin $name from its own slew report"
+  }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    dict set drivers [$driver instance] $driver
   }
 }
-set slew_swaps 0
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem flavor]} continue
-  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells ${stem}SL] 0]
-  incr slew_swaps
+set counts [dict create]
+foreach kind $kinds {
+  dict set counts $kind 0
 }
-puts $report "slew: [dict size $drivers] drivers of pins over the limit, $slew_swaps cells to SLVT, setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
-incr swapped $slew_swaps
+set kept {}
+dict for {sta_inst driver} $drivers {
+  set inst [database_cell $driver]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
+  if {[clock_tree_cell $inst]} {
+    dict set kept [$inst getName] 1
+    continue
+  }
+  set kind [kind $sta_inst]
+  to_slvt $sta_inst $stem
+  dict incr counts $kind
+  dict incr totals $kind
+}
+set count [tcl::mathop::+ {*}[dict values $counts]]
+note "slew: [dict size $drivers] drivers of pins over the limit, $count cells to SLVT ([by_kind $counts]),\
+  [dict size $kept] clock-tree cells kept, [timing]"
 
-puts $report "after: $swapped cells to SLVT, setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
+set count [tcl::mathop::+ {*}[dict values $totals]]
+note "after: $count cells to SLVT ([by_kind $totals]), no clock-tree cell, [timing]"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $reports/5_3_eco.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $reports/5_3_eco.txt
