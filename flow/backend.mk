@@ -60,7 +60,7 @@ export FROZEN_DIE = 187.92 172.80
 
 .PHONY: cts global_route route eco finish gds power-sources signoff-scripts signoff-scripts-fail \
   power-sources-fails clock-tree clock-tree-fails vt-share vt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails \
-  outline outline-fails
+  outline outline-fails eco-fails
 
 cts: repair
 	@SETTINGS="$(CELL_SETTINGS) $(CTS_SETTINGS) FLOW_THREADS" $(STAGE) 4_1_cts $(BUILD)/4_1_cts.odb \
@@ -99,7 +99,8 @@ power-sources: finish
 
 signoff-scripts: clock-tree vt-share scan-shift xcheck outline
 
-signoff-scripts-fail: clock-tree-fails vt-share-fails scan-shift-fails xcheck-fails outline-fails power-sources-fails
+signoff-scripts-fail: clock-tree-fails vt-share-fails scan-shift-fails xcheck-fails outline-fails power-sources-fails \
+  eco-fails
 
 clock-tree: finish
 	$(OPENROAD) scripts/clock_tree.tcl
@@ -144,3 +145,6 @@ power-sources-fails: finish
 
 outline-fails: finish
 	$(call expect_failure,outline_wide,OUTLINE_EDIT=tests/cases/wide_outline.tcl $(OPENROAD) scripts/outline.tcl,FAIL)
+
+eco-fails: eco
+	$(call expect_failure,eco_lost_cell,ECO_EDIT=tests/cases/lost_eco_cell.tcl $(OPENROAD) $(FLOW_SCRIPTS)/eco_vt.tcl,ECO FAIL)
