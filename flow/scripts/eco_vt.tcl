@@ -42,7 +42,7 @@ proc kind {inst} {
   } elseif {[$cell is_buffer] || [$cell is_inverter]} {
     return "buffers and inverters"
   }
-  return "other cells"
+  return "other combinational cells"
 }
 
 proc clock_tree_cell {inst} {
@@ -61,7 +61,7 @@ proc to_slvt {inst stem} {
   }
 }
 
-set kinds {flip-flops "buffers and inverters" "other cells"}
+set kinds {flip-flops "buffers and inverters" "other combinational cells"}
 set totals [dict create]
 foreach kind $kinds {
   dict set totals $kind 0
@@ -79,6 +79,8 @@ note "before: [timing]"
 # threshold voltage swaps on the failing paths
 # an LVT or RVT cell and its SLVT twin share one layout, so the routes stay as they are and only the GDS changes
 # clock gates, delay cells and clock-tree cells keep their flavour
+# each path holds its launch clock path, so a cell that drives a clock net is kept whatever its name
+# a flip-flop's clock pin grows from 0.46 to 0.48 fF at SLVT (SS), which the timing after each round includes
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN)]
@@ -87,15 +89,19 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   foreach kind $kinds {
     dict set counts $kind 0
   }
-  set kept {}
+  set kept [dict create]
   foreach end $ends {
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port]} continue
       set inst [database_cell $pin]
       set master [[$inst getMaster] getName]
       if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
-      if {[regexp {^(ICG|HB)} $master] || [clock_tree_cell $inst]} {
-        dict set kept [$inst getName] 1
+      if {[clock_tree_cell $inst]} {
+        dict set kept [$inst getName] clock
+        continue
+      }
+      if {[regexp {^(ICG|HB)} $master]} {
+        dict set kept [$inst getName] delay
         continue
       }
       set kind [kind [$pin instance]]
@@ -106,7 +112,8 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   }
   set count [tcl::mathop::+ {*}[dict values $counts]]
   note "round $round: [llength $ends] endpoints within $::env(ECO_SETUP_MARGIN) ps, $count cells to SLVT\
-    ([by_kind $counts]), [dict size $kept] clock-tree cells, clock gates and delay cells kept, [timing]"
+    ([by_kind $counts]), kept [llength [lsearch -all [dict values $kept] clock]] clock-tree cells and\
+    [llength [lsearch -all [dict values $kept] delay]] clock gates and delay cells, [timing]"
   if {!$count} break
 }
 
@@ -132,13 +139,13 @@ set counts [dict create]
 foreach kind $kinds {
   dict set counts $kind 0
 }
-set kept {}
+set kept [dict create]
 dict for {sta_inst driver} $drivers {
   set inst [database_cell $driver]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
   if {[clock_tree_cell $inst]} {
-    dict set kept [$inst getName] 1
+    dict set kept [$inst getName] clock
     continue
   }
   set kind [kind $sta_inst]
@@ -148,7 +155,7 @@ dict for {sta_inst driver} $drivers {
 }
 set count [tcl::mathop::+ {*}[dict values $counts]]
 note "slew: [dict size $drivers] drivers of pins over the limit, $count cells to SLVT ([by_kind $counts]),\
-  [dict size $kept] clock-tree cells kept, [timing]"
+  kept [dict size $kept] clock-tree cells, [timing]"
 
 set count [tcl::mathop::+ {*}[dict values $totals]]
 note "after: $count cells to SLVT ([by_kind $totals]), no clock-tree cell, [timing]"
