@@ -1247,16 +1247,14 @@ module rodeo_ktls_tb;
 
     // an old segment across two records after the checkpoints have moved two records on;
     // its gap of 15,928 bytes is hashed at ring rate for about 5,000 cycles, longer than
-    // the default FETCH_TIMEOUT, so the time-out is raised for this case
+    // the reset value of FETCH_TIMEOUT, which must not count them
     traffic.load(3, 0, $urandom());
     stream = connection[3];
     for (int i = 0; i < 3; i++) stream.add_record(16406 - HEADER_BYTES - TAG_BYTES);
     for (int i = 0; i < 33; i++) void'(traffic.fresh(3, 1448));
     wait_idle();
-    set_timeout(16'hffff);
     void'(traffic.retransmit(3, 11 * 1448, 1448));
     wait_idle();
-    set_timeout(16'h1000);
     section("segment 11 of 16,406-byte records retransmitted after segment 32");
 
     // record numbers past 1,023: the 64-bit record number of the context decides the nonce
@@ -2075,6 +2073,29 @@ module rodeo_ktls_tb;
     fetch_gap_percent = 0;
     fetch_delay_min = 1;
     fetch_delay_max = 8;
+
+    // every checkpoint of the first 16,384-byte AES-256 record has been overwritten, so
+    // both gaps run from its record start. The ring hashes them for about 7,000 cycles
+    // while the responder answers at full rate, and FETCH_TIMEOUT keeps its reset value
+    stream = connection[15];
+    for (int i = 0; i < 3; i++) stream.add_record(16384);
+    while (stream.sent < stream.stream_end()) begin
+      int left = stream.stream_end() - stream.sent;
+      void'(traffic.fresh(15, left < 1448 ? left : 1448));
+    end
+    wait_idle();
+    request_log.delete();
+    void'(traffic.retransmit(15, 11 * 1448, 1448));
+    void'(traffic.retransmit(15, stream.tag_first(0), TAG_BYTES));
+    wait_idle();
+    begin
+      logic [52:0] wanted[$];
+      wanted.push_back(gap_word(15, stream.seq_at(0), 11 * 1448));
+      wanted.push_back(gap_word(15, stream.seq_at(0), stream.tag_first(0)));
+      expect_requests("gaps from the record start", wanted);
+    end
+    section("tag of a 16,384-byte AES-256 record rebuilt from its record start at the reset FETCH_TIMEOUT");
+    check_registers();
 
     // a lost response ends with the time-out
     set_timeout(300);
