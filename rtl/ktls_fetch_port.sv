@@ -48,6 +48,7 @@ module ktls_fetch_port (
   logic         half;
   logic         take;
   logic         open;
+  logic         waiting;
   logic         expired;
   logic [3:0]   beat_bytes;
   logic [7:0]   beat_keep;
@@ -100,8 +101,15 @@ module ktls_fetch_port (
     end
   end
 
+  // the time-out counts only the cycles spent waiting on the responder: the
+  // request not yet accepted, or no beat of its response in the input register.
+  // cycles in which a data beat waits for the ring are the engine's own and are
+  // not counted. a count that is reached before acceptance ends the request
+  // once it is accepted, since a presented request is never withdrawn
   assign open = state == PORT_ECHO || state == PORT_RECEIVE;
-  assign expired = open && timeout != 16'd0 && elapsed == timeout;
+  assign waiting = state == PORT_REQUEST || state == PORT_ACCEPTED || state == PORT_ECHO ||
+                   (state == PORT_RECEIVE && !response_valid);
+  assign expired = open && timeout != 16'd0 && elapsed >= timeout;
 
   // expected shape of the next data beat
   assign beat_bytes = expected > 16'd8 ? 4'd8 : expected[3:0];
@@ -145,10 +153,10 @@ module ktls_fetch_port (
     end else begin
       gap_valid <= gap_valid_next;
 
-      if (open) begin
-        elapsed <= elapsed + 16'd1;
-      end else begin
+      if (state == PORT_IDLE) begin
         elapsed <= '0;
+      end else if (waiting && elapsed != 16'hffff) begin
+        elapsed <= elapsed + 16'd1;
       end
 
       case (state)
