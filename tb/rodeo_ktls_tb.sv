@@ -418,7 +418,10 @@ module rodeo_ktls_tb;
   logic [10:0] fetch_last_tag = '0;
   logic [63:0] fetch_last_word = '0;
   longint unsigned fetch_last_cycle = 0;
+  longint unsigned fetch_present_cycle = 0;
+  bit fetch_valid_before = 0;
   logic [63:0] request_log[$];
+  localparam int TIMEOUT_SLACK = 16;
 
   function automatic logic [52:0] gap_word(int number, logic [31:0] gap_seq, int length);
     return {5'(number), 16'(length), gap_seq};
@@ -492,7 +495,9 @@ module rodeo_ktls_tb;
         check(gap_seq == gap.latest, $sformatf("gap for %s starts at %08h, the latest checkpoint is %08h",
                                                gap.packet.name, gap_seq, gap.latest));
       end
-      if (mode == FETCH_LOSE || mode == FETCH_LATE) gap.packet.error_after_cycle = cycle + expect_timeout;
+      if (mode == FETCH_LOSE || mode == FETCH_LATE) begin
+        gap.packet.error_after_cycle = fetch_present_cycle + expect_timeout;
+      end
       stream = gap.stream;
       gap_queue.delete(found);
     end
@@ -566,6 +571,8 @@ module rodeo_ktls_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (fetch_req_valid && !fetch_valid_before) fetch_present_cycle = cycle;
+    fetch_valid_before = fetch_req_valid;
     if (bench_live && fetch_req_valid && fetch_req_ready) fetch_requested();
     if (bench_live && fetch_rsp_valid && fetch_rsp_ready) response_accepted();
     if (response == null && response_queue.size() != 0 && cycle >= response_queue[0].start_cycle) begin
@@ -2050,6 +2057,8 @@ module rodeo_ktls_tb;
   task automatic test_fetch();
     connection_model stream;
     ktls_packet expected;
+    logic [15:0] dead_timeouts[3] = '{16'd1, 16'd300, 16'h1000};
+    longint delay;
     intake_gap_percent = 10;
     sink_stall_percent = 10;
     traffic.load(14, 0, $urandom());
@@ -2105,6 +2114,59 @@ module rodeo_ktls_tb;
     void'(traffic.retransmit(14, 3400, 700));
     wait_idle();
     section("lost gap response ends as GAP_TIMEOUT");
+
+    // a dead responder with the engine otherwise empty and out_tready high. The gap of
+    // 5 bytes is one fill beat, so the time-out is seen at the output after a short path
+    // through the engine, for which the bench allows TIMEOUT_SLACK cycles
+    intake_gap_percent = 0;
+    sink_stall_percent = 0;
+    foreach (dead_timeouts[i]) begin
+      set_timeout(dead_timeouts[i]);
+      fetch_plan.push_back(FETCH_LOSE);
+      expected = traffic.retransmit(14, 2901, 1200);
+      traffic.mark_error(expected, ERROR_GAP_TIMEOUT, 0);
+      wait_idle();
+      delay = expected.accept_cycle - fetch_last_cycle;
+      report(fetch_present_cycle == fetch_last_cycle && delay >= dead_timeouts[i]
+             && delay <= dead_timeouts[i] + TIMEOUT_SLACK,
+             $sformatf("FETCH_TIMEOUT %0d: error seen %0d cycles after acceptance", dead_timeouts[i], delay));
+    end
+
+    // a request held off by fetch_req_ready past its time-out ends once it is accepted
+    set_timeout(40);
+    fetch_ready_percent = 0;
+    fetch_plan.push_back(FETCH_LOSE);
+    expected = traffic.retransmit(14, 2901, 1200);
+    traffic.mark_error(expected, ERROR_GAP_TIMEOUT, 0);
+    for (int i = 0; i < 2000 && !fetch_req_valid; i++) @(posedge clk);
+    repeat (100) @(posedge clk);
+    fetch_ready_percent = 100;
+    wait_idle();
+    delay = expected.accept_cycle - fetch_last_cycle;
+    report(fetch_last_cycle >= fetch_present_cycle + 100 && delay <= TIMEOUT_SLACK,
+           $sformatf("request accepted %0d cycles after it was presented: error seen %0d cycles after acceptance",
+                     fetch_last_cycle - fetch_present_cycle, delay));
+
+    // at FETCH_TIMEOUT of 50 the count of a request accepted at once reaches 50 at the
+    // 49th edge after acceptance. An echo beat taken at the 47th edge starts the response.
+    // One taken at the 48th is handled at a count of 49, and that cycle brings the count
+    // to 50 before the first data beat is handled
+    set_timeout(50);
+    fetch_delay_min = 46;
+    fetch_delay_max = 46;
+    void'(traffic.retransmit(14, 2901, 1200));
+    wait_idle();
+    fetch_delay_min = 47;
+    fetch_delay_max = 47;
+    expected = traffic.retransmit(14, 2901, 1200);
+    traffic.mark_error(expected, ERROR_GAP_TIMEOUT, 0);
+    wait_idle();
+    fetch_delay_min = 1;
+    fetch_delay_max = 8;
+    intake_gap_percent = 10;
+    sink_stall_percent = 10;
+    set_timeout(300);
+    section("FETCH_TIMEOUT counted exactly for dead and late responders");
 
     // a response after the time-out is stale
     fetch_plan.push_back(FETCH_LATE);
