@@ -223,13 +223,22 @@ The response's first beat echoes the request word in ``fetch_rsp_data`` with ``f
 beats carry the gap bytes, eight per beat with byte i in ``[8i+7:8i]``, contiguous ``fetch_rsp_keep`` and
 ``fetch_rsp_last`` on the final beat. A response whose first beat matches no outstanding request is discarded up to and
 including its last beat and counted in STALE_FETCH. A response with fewer or more bytes than requested ends the
-request with GAP_SHORT. The time-out counts every ``clk`` cycle from the acceptance of the request until the last
-beat of its response, including the cycles in which the engine holds ``fetch_rsp_ready`` low while a gap beat waits
-for the cipher ring. A request whose count reaches FETCH_TIMEOUT ends with GAP_TIMEOUT, and a late response to it is
-stale. The engine takes about 7 cycles for each 16 gap bytes of an AES-256 record, so FETCH_TIMEOUT must exceed the
-responder's latency plus 7 cycles for each 16 bytes of the longest gap. A gap of a whole record (16,645 bytes) needs
-about 7,300 cycles, more than the reset value of 0x1000. The request tag is not reset, so a response that was left over from
-before a reset of ``rst_n`` matches none of the next 2,047 requests.
+request with GAP_SHORT. The request tag is not reset, so a response that was left over from before a reset of
+``rst_n`` matches none of the next 2,047 requests.
+
+The time-out counts only the ``clk`` cycles in which the engine waits on the TX DMA. These are every cycle from the
+first cycle of ``fetch_req_valid`` to the cycle in which the echo beat is handled (the cycle after the edge that takes
+it), and after that every cycle that begins with an edge at which ``fetch_rsp_ready`` was high and no beat was taken.
+The cycles in which the engine holds ``fetch_rsp_ready`` low, because a gap beat waits for the cipher ring, are not
+counted, so FETCH_TIMEOUT need only cover the responder's own delays, whatever the length of the gap. A response beat
+does not restart the count, which therefore limits the responder's total delay over the whole request.
+
+The request ends with GAP_TIMEOUT in the first cycle that begins with the count at FETCH_TIMEOUT or above, but not
+before the second cycle after the edge that accepts it. A presented request is never withdrawn, so a request that is
+never accepted is not ended. A beat taken at the edge that begins the ending cycle is not used. An echo beat is then
+stale, and the rest of a response that has already started is discarded without a count in STALE_FETCH. A request that
+is accepted at its first edge and never answered therefore ends in the FETCH_TIMEOUT-th cycle after that edge (the
+second for a FETCH_TIMEOUT of 1).
 
 Output
 ------
@@ -262,7 +271,7 @@ or on its last beat.
      - Fetch response with more or fewer bytes than requested
    * - GAP_TIMEOUT
      - 4
-     - No fetch response within FETCH_TIMEOUT cycles
+     - Fetch request that waited FETCH_TIMEOUT cycles on the TX DMA
    * - CONTEXT_MALFORMED
      - 5
      - Context load of the wrong length or with a partial beat (no output)
@@ -350,7 +359,7 @@ Every register lives in the ``clk`` domain and is reset by ``rst_n``.
      - FETCH_TIMEOUT
      - RW
      - 0x1000
-     - [15:0] time-out of a gap request in ``clk`` cycles, 0 for none
+     - [15:0] time-out of a gap request in ``clk`` cycles of waiting on the TX DMA, 0 for none
    * - 0x00C
      - ERROR_STATUS
      - RW1C
