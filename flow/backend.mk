@@ -29,6 +29,10 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # M2 and M3 took nearly all the detailed-route violations at a flat 0.25 while M5 to M7 stood under a third
 # used, so global route leaves more of the lower layers free
 export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.45 M4 0.3 M5 0.25 M6 0.25 M7 0.25
+# the technology LEF spaces V1 cuts by 18 nm, and the deck's V1.S.2 wants 23 nm corner to corner between cuts with
+# M2 end caps. r10 reached an ICGx8DC clock pin through a V1 that hung off an 18 nm M1 arm, 4 nm across and one
+# track below the cell's own V1, so the router's V1 on an M1 pin must lie inside the pin
+export VIA_IN_PIN_LAYER = M1
 
 # eco
 # sign-off read the r9 swaps 8.4 ps worse than the flow (+3.8 against -4.6 ps), so the swaps aim 12 ps above zero
@@ -73,7 +77,7 @@ global_route: cts
 	  $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
 
 route: global_route
-	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ROUTE_THREADS" ROUTE_STEP=detailed $(STAGE) 5_2_route $(BUILD)/5_2_route.odb \
+	@SETTINGS="$(CELL_SETTINGS) $(ROUTE_SETTINGS) ROUTE_THREADS VIA_IN_PIN_LAYER" ROUTE_STEP=detailed $(STAGE) 5_2_route $(BUILD)/5_2_route.odb \
 	  "$(LOADER) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/route.tcl $(SDC_FILE) $(BUILD)/5_1_grt.odb" \
 	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) $(FLOW_SCRIPTS)/route.tcl
 

@@ -66,13 +66,15 @@ if {$::env(ROUTE_STEP) eq "global"} {
     error "5_1_grt.odb holds no global route"
   }
 
-  detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+  # vias onto M1 pins inside the pin shapes
+  set via_in_pin [list -via_in_pin_bottom_layer $::env(VIA_IN_PIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_LAYER)]
+  detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 {*}$via_in_pin
 
   # antennas
   # the ASAP7 technology LEF has no antenna rules, so on this kit the check finds nothing and no repair runs
   if {[check_antennas -report_file $reports/5_2_antennas.txt]} {
     repair_antennas
-    detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 {*}$via_in_pin
     check_antennas -report_file $reports/5_2_antennas.txt
   }
 
