@@ -57,6 +57,49 @@ offset of its intake partner (``out_tdata[i]`` with ``seg_tdata[i]``, and likewi
 ``tlast``, ``tvalid`` and ``tready``), so a column of macros can be joined by straight wires from each macro's east
 edge to the next one's west edge.
 
+Pin-order file
+~~~~~~~~~~~~~~
+
+The pin-order file, ``rodeo_ktls_pin_order.txt``, is written from the routed database by
+``flow/scripts/pin_order.tcl``. It is plain text with one pin a line in columns separated by spaces. Lines that begin
+with ``#`` are comments, which give the die size, the M4 track pitch and the column names. The pins are grouped by edge
+in the order west, east, north, and each edge lists its pins in order along it, from the south end of the west and
+east edges and from the west end of the north edge. The supply pins are not listed, because the macro's supply is
+reached on its M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Column
+     - Content
+   * - edge
+     - ``west``, ``east`` or ``north``
+   * - pin
+     - Port name, with the bit index for a bus
+   * - offset
+     - Centre of the pin along its edge, in um from the south-west corner of the die
+   * - layer
+     - Metal layer of the pin, M4 on the west and east edges and M5 on the north edge
+   * - width
+     - Extent of the pin along the edge, in um
+   * - direction
+     - ``input`` or ``output``
+   * - partner
+     - For an east pin of the output stream, its partner in the intake on the west edge, otherwise ``-``
+   * - difference
+     - Offset of the east pin less the offset of its partner, in M4 tracks, otherwise ``-``
+
+Three lines of the file from run r10::
+
+   west  seg_tvalid               4.044 M4   0.024 input  -                    -
+   east  out_tvalid               4.044 M4   0.024 output seg_tvalid           0.00
+   north scan_en                 86.652 M5   0.024 input  -                    -
+
+``make check-pin-order`` reads the file, the abstract and the database. It fails unless all three give every pin
+with the same name, edge, offset, layer, width and direction, the file keeps the order above and gives each partner
+and difference correctly, and every east pin of the output stream lies within one track of its partner.
+
 Power
 -----
 
@@ -69,8 +112,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed macro into ``build/rodeo_ktls/views``: the abstract LEF, a
-Liberty timing model for each of SS, TT and FF, the netlist, the extracted SPEF, and an SDC for each of the modes
-``func`` and ``shift``. Every signal port but ``clk`` and ``lite_clk`` is buffered inside the macro by a BUFx4, so
+Liberty timing model for each of SS, TT and FF, the netlist, the extracted SPEF, an SDC for each of the modes
+``func`` and ``shift``, and the pin-order file. Every signal port but ``clk`` and ``lite_clk`` is buffered inside the macro by a BUFx4, so
 the models hold for any wire that the chip attaches.
 
 Each model was written in a session with only its own corner loaded, from the constraints without the port driving

@@ -11,7 +11,8 @@ signoff: gds power-sources
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts model-match signoff-scripts-fail views-check-fails || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts model-match check-pin-order signoff-scripts-fail views-check-fails \
+	  check-pin-order-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some step failed, see above"; fi; \
 	exit $$status
 

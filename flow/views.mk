@@ -1,7 +1,12 @@
 VIEWS = $(BUILD)/views
 VIEW_INPUTS = $(SDC_FILE) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
-.PHONY: views view-files views-check-fails model-match
+.PHONY: views view-files abstract models view-constraints pin-order views-check-fails model-match \
+  check-pin-order check-pin-order-fails
+
+abstract: finish
+	@$(STAGE) 7_1_abstract $(VIEWS)/$(DESIGN_NAME).lef "$(FLOW_SCRIPTS)/abstract.tcl $(BUILD)/6_final.odb" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/abstract.tcl
 
 # one session a corner
 define timing_model
@@ -10,20 +15,27 @@ define timing_model
 	  $(OPENROAD) $(FLOW_SCRIPTS)/timing_model.tcl
 endef
 
+models: finish
+	$(call timing_model,ss,$(SLOW_LIB_FILES))
+	$(call timing_model,tt,$(TYPICAL_LIB_FILES))
+	$(call timing_model,ff,$(FAST_LIB_FILES))
+
 define view_constraints
 	@SIGNOFF_MODE=$(1) $(STAGE) 7_3_sdc_$(1) $(VIEWS)/$(DESIGN_NAME)_$(1).sdc \
 	  "$(FLOW_SCRIPTS)/view_sdc.tcl $(VIEW_INPUTS)" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/view_sdc.tcl
 endef
 
-view-files: finish
-	@$(STAGE) 7_1_abstract $(VIEWS)/$(DESIGN_NAME).lef "$(FLOW_SCRIPTS)/abstract.tcl $(BUILD)/6_final.odb" \
-	  $(OPENROAD) $(FLOW_SCRIPTS)/abstract.tcl
-	$(call timing_model,ss,$(SLOW_LIB_FILES))
-	$(call timing_model,tt,$(TYPICAL_LIB_FILES))
-	$(call timing_model,ff,$(FAST_LIB_FILES))
+view-constraints: finish
 	$(call view_constraints,func)
 	$(call view_constraints,shift)
+
+pin-order: finish
+	@SETTINGS="PIN_LAYER_HORIZONTAL" $(STAGE) 7_4_pin_order $(VIEWS)/$(DESIGN_NAME)_pin_order.txt \
+	  "$(FLOW_SCRIPTS)/pin_order.tcl $(BUILD)/6_final.odb" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/pin_order.tcl
+
+view-files: abstract models view-constraints pin-order
 	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
 	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
 
@@ -51,3 +63,19 @@ views-check-fails: view-files
 	fi
 	@grep -m 3 "FAIL model ff: .* output" $(BUILD)/logs/model_match_stale.log
 	@echo "check_views and model_match failed on the stale views, as they must"
+
+# the pin-order file, the abstract and the database pin by pin
+check-pin-order: abstract pin-order
+	$(OPENROAD) scripts/check_pin_order.tcl
+
+# an east pin moved two tracks in the database must fail against the abstract, the file and its partner
+check-pin-order-fails: abstract pin-order
+	@mkdir -p $(BUILD)/logs
+	@if PIN_ORDER_EDIT=tests/cases/moved_east_pin.tcl $(OPENROAD) scripts/check_pin_order.tcl \
+	    > $(BUILD)/logs/check_pin_order_moved.log 2>&1; then \
+	  echo "check_pin_order passed a database with a moved pin"; exit 1; \
+	fi
+	@grep "FAIL pin order: out_tdata\[90\] is east .* in the abstract" $(BUILD)/logs/check_pin_order_moved.log
+	@grep "FAIL pin order: out_tdata\[90\] is east .* in the file" $(BUILD)/logs/check_pin_order_moved.log
+	@grep "FAIL pin order: out_tdata\[90\] (east) lies 2.00 tracks from seg_tdata\[90\]" $(BUILD)/logs/check_pin_order_moved.log
+	@echo "check_pin_order failed on the moved pin, as it must"
