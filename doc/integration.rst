@@ -120,3 +120,47 @@ Each model was written in a session with only its own corner loaded, from the co
 cells, because the chip times its own drivers. The models carry no on-chip variation. The chip must apply its own
 derates to the macro as one cell, as it does for the SRAMs. ``make model-match`` compares each model with the flat
 macro timed the same way, without derates, against the specification's 3% or 10 ps.
+
+Release
+~~~~~~~
+
+``make release`` copies the views that the chip receives into the folder ``views/`` of the repository. The files are
+first written to ``build/rodeo_ktls/release``, where sign-off compares them with the committed ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - File
+     - Contents
+     - Written by
+   * - ``rodeo_ktls.lef``
+     - Abstract
+     - ``flow/scripts/abstract.tcl``
+   * - ``rodeo_ktls_ss.lib``, ``rodeo_ktls_tt.lib``, ``rodeo_ktls_ff.lib``
+     - Liberty timing models
+     - ``flow/scripts/timing_model.tcl``
+   * - ``rodeo_ktls.v``
+     - Netlist
+     - ``flow/scripts/finish.tcl``
+   * - ``rodeo_ktls_func.sdc``, ``rodeo_ktls_shift.sdc``
+     - Constraints of each mode
+     - ``flow/scripts/view_sdc.tcl``
+   * - ``rodeo_ktls_pin_order.txt``
+     - Pin-order file
+     - ``flow/scripts/pin_order.tcl``
+   * - ``rodeo_ktls.gds.gz``
+     - Layout, compressed with ``gzip -n``
+     - ``flow/scripts/gds.py``
+
+The first line of each text file is a comment that names the script that wrote it, the commit from which the
+database was built and the run, given to make as ``RELEASE_COMMIT`` (by default the commit checked out) and
+``RELEASE_RUN``. ``make signoff`` writes the files again with the commit and run that the committed views name, so
+that sign-off's comparison sees only what the writers gave.
+
+The writers repeat exactly. Each was run twice on the database of run r10 (the netlist by ``write_verilog`` with the
+arguments that ``finish.tcl`` gives it) and gave the same bytes. The abstract, the models, the constraints and the
+netlist equal those of r10 itself, and the GDS differs from r10's only in its time fields. The GDS is now streamed
+with zero time fields, because KLayout writes either the current time or zeros and does not keep the kit cells' own
+dates, and ``gzip -n`` leaves the file name and time out of the compressed header. The SPEF carries the date of its
+extraction and is not released.

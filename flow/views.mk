@@ -2,7 +2,7 @@ VIEWS = $(BUILD)/views
 VIEW_INPUTS = $(SDC_FILE) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
 .PHONY: views view-files abstract models view-constraints pin-order views-check-fails model-match \
-  check-pin-order check-pin-order-fails
+  check-pin-order check-pin-order-fails release-files release
 
 abstract: finish
 	@$(STAGE) 7_1_abstract $(VIEWS)/$(DESIGN_NAME).lef "$(FLOW_SCRIPTS)/abstract.tcl $(BUILD)/6_final.odb" \
@@ -79,3 +79,38 @@ check-pin-order-fails: abstract pin-order
 	@grep "FAIL pin order: out_tdata\[90\] is east .* in the file" $(BUILD)/logs/check_pin_order_moved.log
 	@grep "FAIL pin order: out_tdata\[90\] (east) lies 2.00 tracks from seg_tdata\[90\]" $(BUILD)/logs/check_pin_order_moved.log
 	@echo "check_pin_order failed on the moved pin, as it must"
+
+# hand-off views for the release
+# each text file opens with a line naming its generator, the commit that built the database and the run
+RELEASE_COMMIT ?= $(shell git rev-parse HEAD)
+RELEASE_RUN ?= unnamed
+RELEASE = $(BUILD)/release
+
+define release_text
+	@{ printf '$(3) written by $(2) from the database of commit %s, run %s$(4)\n' "$(RELEASE_COMMIT)" "$(RELEASE_RUN)"; \
+	  cat $(1); } > $(RELEASE)/$(notdir $(1)).partial && mv $(RELEASE)/$(notdir $(1)).partial $(RELEASE)/$(notdir $(1))
+endef
+
+release-files: view-files gds
+	@rm -rf $(RELEASE)
+	@mkdir -p $(RELEASE)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME).lef,flow/scripts/abstract.tcl,#,)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ss.lib,flow/scripts/timing_model.tcl,/*, */)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_tt.lib,flow/scripts/timing_model.tcl,/*, */)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ff.lib,flow/scripts/timing_model.tcl,/*, */)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME).v,flow/scripts/finish.tcl,//,)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_func.sdc,flow/scripts/view_sdc.tcl,#,)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_shift.sdc,flow/scripts/view_sdc.tcl,#,)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_pin_order.txt,flow/scripts/pin_order.tcl,#,)
+	gzip -n -c $(BUILD)/6_final.gds > $(RELEASE)/$(DESIGN_NAME).gds.gz
+	@echo "release views of commit $(RELEASE_COMMIT), run $(RELEASE_RUN), in $(RELEASE)"
+
+release: release-files
+	@test "$(RELEASE_RUN)" != unnamed || { echo "make release: give RELEASE_RUN, the run that built the database"; exit 1; }
+	rm -rf views
+	cp -r $(RELEASE) views
+
+# the commit and run that the committed views name
+# make signoff writes its release files with them, so that sign-off compares what the writers gave and not the header
+COMMITTED_RELEASE = $(shell sed -n '1s/^\# written by .* of commit \([^,]*\), run \(.*\)$$/RELEASE_COMMIT=\1 RELEASE_RUN=\2/p' \
+  views/$(DESIGN_NAME).lef 2>/dev/null)

@@ -44,6 +44,9 @@ for cell in final.each_cell():
         print(f"error: {cell.name} is placed nowhere")
         errors += 1
 
-final.write(os.path.join(build, "6_final.gds"))
+# zero time fields, so that the same database always streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+final.write(os.path.join(build, "6_final.gds"), options)
 print(f"wrote {os.path.join(build, '6_final.gds')} with {final.cells()} cells")
 sys.exit(1 if errors else 0)
