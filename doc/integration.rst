@@ -120,6 +120,9 @@ Each model was written in a session with only its own corner loaded, from the co
 cells, because the chip times its own drivers. The models carry no on-chip variation. The chip must apply its own
 derates to the macro as one cell, as it does for the SRAMs. ``make model-match`` compares each model with the flat
 macro timed the same way, without derates, against the specification's 3% or 10 ps.
+It lists every arc that it compared in ``build/rodeo_ktls/reports/model_match_CORNER.txt``, and prints the counts by
+kind and by bus together with every port that has no arc and the reason. ``MODEL_CORNERS`` (by default
+``ss tt ff``) names the corners that it compares.
 
 Release
 ~~~~~~~

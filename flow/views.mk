@@ -42,12 +42,15 @@ view-files: abstract models view-constraints pin-order
 views: view-files
 	$(OPENROAD) scripts/check_views.tcl
 
-# each model against the flat block at its corner, all three even when one fails
-model-match: view-files
+# each model against the flat block at its corner, every corner even when one fails
+MODEL_CORNERS ?= ss tt ff
+corner_lib_files_ss = $(SLOW_LIB_FILES)
+corner_lib_files_tt = $(TYPICAL_LIB_FILES)
+corner_lib_files_ff = $(FAST_LIB_FILES)
+model-match: models
 	@status=0; \
-	VIEW_CORNER=ss VIEW_LIB_FILES="$(SLOW_LIB_FILES)" $(OPENROAD) scripts/model_match.tcl || status=1; \
-	VIEW_CORNER=tt VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" $(OPENROAD) scripts/model_match.tcl || status=1; \
-	VIEW_CORNER=ff VIEW_LIB_FILES="$(FAST_LIB_FILES)" $(OPENROAD) scripts/model_match.tcl || status=1; \
+	$(foreach corner,$(MODEL_CORNERS),VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(corner_lib_files_$(corner))" \
+	  $(OPENROAD) scripts/model_match.tcl || status=1;) \
 	exit $$status
 
 # a fast model with the slow clock-to-output and an abstract one row short must fail both checks

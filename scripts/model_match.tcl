@@ -7,8 +7,11 @@ read_spef $::env(BUILD)/6_final.spef
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set views $::env(BUILD)/views
+set report $::env(BUILD)/reports/model_match_$corner.txt
+# a run on edited views keeps its list beside them, away from the real one
 if {[info exists ::env(VIEWS_EDIT)]} {
   source $::env(VIEWS_EDIT)
+  set report $views/model_match_$corner.txt
 }
 set model $views/${design}_$corner.lib
 
@@ -64,6 +67,7 @@ read_spef $::env(BUILD)/6_final.spef
 # flat arcs
 # setup = period - uncertainty - slack, hold = -slack - uncertainty, clock to output = period - uncertainty - slack
 set flat {}
+set no_arc {}
 dict for {name clock} $port_clocks {
   set port [get_ports $name]
   set period [get_property [get_clocks $clock] period]
@@ -75,7 +79,7 @@ dict for {name clock} $port_clocks {
     # an input that the block never reads (the register map's unused write bits) ends at no timing endpoint, and
     # the model rightly has no arc for it
     if {![llength [find_timing_paths -from $port -path_delay min_max]]} {
-      puts "note: $name reaches no register, macro or output, so it has no arc to compare"
+      dict set no_arc $name "reaches no register, macro or output"
       continue
     }
     if {$setup_slack ne "INF"} {
@@ -134,6 +138,9 @@ foreach line [split $text \n] {
 set failures 0
 set compared 0
 set worst {setup {0 ""} hold {0 ""} output {0 ""}}
+set counts {setup 0 hold 0 output 0}
+set listing {}
+set compared_ports {}
 foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $arcs]]]] {
   foreach kind {setup hold output} {
     set in_flat [dict exists $flat $name $kind]
@@ -149,17 +156,71 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
       continue
     }
     incr compared
+    dict incr counts $kind
+    dict lappend compared_ports $name $kind
     set flat_value [dict get $flat $name $kind]
     set model_value [dict get $arcs $name $kind]
     set difference [expr {abs($model_value - $flat_value)}]
+    set allowed [expr {max(10.0, 0.03 * abs($flat_value))}]
     if {$difference > [lindex [dict get $worst $kind] 0]} {
       dict set worst $kind [list $difference $name]
     }
-    if {$difference > max(10.0, 0.03 * abs($flat_value))} {
+    set good [expr {$difference <= $allowed}]
+    if {!$good} {
       puts [format "FAIL model %s: %s %s %.1f ps in the model, %.1f ps flat" $corner $name $kind $model_value $flat_value]
       incr failures
     }
+    lappend listing [format "%-22s %-6s %9.1f %9.1f %7.1f %7.1f %s" $name $kind $model_value $flat_value $difference $allowed \
+      [expr {$good ? "pass" : "FAIL"}]]
   }
+}
+
+# ports without a compared arc, with the reason
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[dict exists $compared_ports $name] || [dict exists $no_arc $name]} continue
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} {
+    dict set no_arc $name "supply"
+  } elseif {$name in $clock_ports} {
+    dict set no_arc $name "clock, the related pin of the other ports' arcs"
+  } elseif {![dict exists $port_clocks $name]} {
+    dict set no_arc $name "no port delay in the constraints"
+  } elseif {[dict exists $flat $name] || [dict exists $arcs $name]} {
+    dict set no_arc $name "its arcs differ in kind between the model and the flat block"
+  } else {
+    dict set no_arc $name "no timing path through it in the flat block or the model"
+  }
+}
+
+# arcs by port, in the report, and by bus here
+file mkdir [file dirname $report]
+set file [open $report w]
+puts $file [format "%-22s %-6s %9s %9s %7s %7s %s" port arc model_ps flat_ps diff_ps allowed verdict]
+puts $file [join $listing \n]
+foreach name [lsort -dictionary [dict keys $no_arc]] {
+  puts $file [format "%-22s no arc: %s" $name [dict get $no_arc $name]]
+}
+close $file
+set buses {}
+dict for {name kinds} $compared_ports {
+  dict lappend buses [list [regsub {\[\d+\]$} $name ""] $kinds] $name
+}
+puts [format "%s: %d arcs compared (setup %d, hold %d, clock to output %d) on %d ports, each listed in %s" $corner \
+  $compared [dict get $counts setup] [dict get $counts hold] [dict get $counts output] [dict size $compared_ports] $report]
+foreach key [lsort -dictionary -index 0 [dict keys $buses]] {
+  lassign $key bus kinds
+  puts [format "%s:   %-18s %3d ports  %s" $corner $bus [llength [dict get $buses $key]] [join $kinds ", "]]
+}
+puts "$corner: [dict size $no_arc] ports without an arc"
+foreach name [lsort -dictionary [dict keys $no_arc]] {
+  puts "$corner:   $name: [dict get $no_arc $name]"
 }
 dict for {kind found} $worst {
   puts [format "%s %s: largest difference %.1f ps (%s)" $corner $kind {*}$found]
