@@ -95,6 +95,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the chains, and the RTL ties scan_out low"
 
+# faults in the hand-off views, planted in the built files that the project's view checks read
+# make -o finish takes the routed database as it stands, since the copy may lack the stages before it
+[[fault]]
+name = "slow_output_arc"
+build = "tclsh tests/cases/slow_output_arc.tcl build/rodeo_ktls/views/rodeo_ktls_ss.lib"
+command = "make -o finish model-match MODEL_CORNERS=ss"
+says = "FAIL model ss: out_tdata[5] output"
+needs = ["build/rodeo_ktls/6_final.odb", "build/rodeo_ktls/6_final.spef"]
+
+[[fault]]
+name = "moved_east_pin"
+build = "openroad -no_init -no_splash -exit tests/cases/move_east_pin_in_database.tcl"
+command = "make -o finish check-pin-order"
+says = "FAIL pin order: out_tdata[90] (east) lies 2.00 tracks from seg_tdata[90]"
+needs = ["build/rodeo_ktls/6_final.odb"]
+
+[[fault]]
+name = "shifted_abstract_pin"
+build = "tclsh tests/cases/shifted_abstract_pin.tcl build/rodeo_ktls/views/rodeo_ktls.lef"
+command = "make -o finish check-pin-order"
+says = "FAIL pin order: seg_tuser[7] is west"
+needs = ["build/rodeo_ktls/6_final.odb"]
+
 # the block's own grid stays under the chip's M8 and M9
 [routing]
 top_supply_layer = "M7"
