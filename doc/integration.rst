@@ -117,8 +117,31 @@ Liberty timing model for each of SS, TT and FF, the netlist, the extracted SPEF,
 the models hold for any wire that the chip attaches.
 
 Each model was written in a session with only its own corner loaded, from the constraints without the port driving
-cells, because the chip times its own drivers. The models carry no on-chip variation. The chip must apply its own
-derates to the macro as one cell, as it does for the SRAMs. ``make model-match`` compares each model with the flat
+cells, because the chip times its own drivers. The corners are those of the ASAP7 cell libraries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Model
+     - Supply
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+The models carry no on-chip variation. The chip must apply its own derates to the macro as one cell, as it does for
+the SRAMs: the 5% early and late derates that the macro was signed off with, or the chip's own if they are larger.
+The SRAM and register file macros have a typical view only, at 0.70 V and 25 C, so the SS and FF models hold these
+macros' delays at their typical values. Every figure
+of the models that passes through a macro (the key, checkpoint and connection-state reads, and the payload FIFO) is
+therefore an estimate. ``make model-match`` compares each model with the flat
 macro timed the same way, without derates, against the specification's 3% or 10 ps.
 It lists every arc that it compared in ``build/rodeo_ktls/reports/model_match_CORNER.txt``, and prints the counts by
 kind and by bus together with every port that has no arc and the reason. ``MODEL_CORNERS`` (by default
