@@ -118,6 +118,43 @@ command = "make -o finish check-pin-order"
 says = "FAIL pin order: seg_tuser[7] is west"
 needs = ["build/rodeo_ktls/6_final.odb"]
 
+# the committed views against the files that make signoff writes again into build/rodeo_ktls/release (make release-files)
+[[rebuilt]]
+committed = "views/rodeo_ktls.lef"
+built = "build/rodeo_ktls/release/rodeo_ktls.lef"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls_ss.lib"
+built = "build/rodeo_ktls/release/rodeo_ktls_ss.lib"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls_tt.lib"
+built = "build/rodeo_ktls/release/rodeo_ktls_tt.lib"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls_ff.lib"
+built = "build/rodeo_ktls/release/rodeo_ktls_ff.lib"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls.v"
+built = "build/rodeo_ktls/release/rodeo_ktls.v"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls_func.sdc"
+built = "build/rodeo_ktls/release/rodeo_ktls_func.sdc"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls_shift.sdc"
+built = "build/rodeo_ktls/release/rodeo_ktls_shift.sdc"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls_pin_order.txt"
+built = "build/rodeo_ktls/release/rodeo_ktls_pin_order.txt"
+
+[[rebuilt]]
+committed = "views/rodeo_ktls.gds.gz"
+built = "build/rodeo_ktls/release/rodeo_ktls.gds.gz"
+
 # the block's own grid stays under the chip's M8 and M9
 [routing]
 top_supply_layer = "M7"
