@@ -474,7 +474,7 @@ Block size
 The first plan estimated about 50,000 placed cells. The planned size was corrected at first synthesis to the size
 measured at two round stages. The ring and the GHASH unit came within 25% of their estimates, while the record
 tracker, the work unit queue and the alignment unit came to several times theirs (run r1). The specification's ceiling on the planned size is 100,000 cells. Synthesis of the current RTL (run r11) gives
-80,581 cells, without the seven macros:
+80,574 cells besides the seven macros:
 
 .. list-table::
    :header-rows: 1
@@ -499,9 +499,9 @@ tracker, the work unit queue and the alignment unit came to several times theirs
    * - Keystream buffer (``u_keystream_buffer``)
      - 1,439
    * - Intake, unit queue, payload FIFO control, egress and the top level, flattened by synthesis
-     - 6,509
+     - 6,502
    * - Total
-     - 80,581
+     - 80,574
 
 The clock tree, scan, port buffers and timing repair bring the placed design to about 88,000 cells.
 

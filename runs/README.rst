@@ -147,7 +147,17 @@ Each run below decided something about the flow or the design, and its record gi
      - 0 from the router, 1 from the deck
      - 11,166
      - 88,106
+   * - `closure <closure.rst>`_
+     - r11
+     - GDS, SIGNOFF PASS and the release run
+     - +0.014 after the ECO (-0.015 before)
+     - 0.0
+     - +0.011 at FF
+     - 0
+     - 0
+     - 11,194
+     - 88,538
 
-Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 and r10 are those
+Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9, r10 and r11 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,
 since its sign-off ran on the database without the ECO.
