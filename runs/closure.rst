@@ -169,8 +169,15 @@ Sign-off
     PASS  faults       3 of 3 items passed, 310 s
     SIGNOFF PASS rodeo_ktls: 29 passed; not applicable: lock, frozen, antenna, levels, record
 
-The lock check was not applicable in the clone, which has no locked limits beside it. The run with ``--release``
-followed on the same database (see the runs table). The scan of the deck's V1 rules over the whole GDS found no
+The lock check was not applicable in the clone, which had no locked limits beside it. With them in place,
+``signoff run signoff/rodeo_ktls.toml --release -j 14`` followed on the same database and took 33 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 2 s
+    PASS  faults       3 of 3 items passed, 334 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rodeo_ktls: 31 passed; not applicable: frozen, antenna, levels
+ The scan of the deck's V1 rules over the whole GDS found no
 V1.S.2 marker.
 
 ``make signoff`` itself could not serve this run: its sub-makes get no ``-o``, and the release files' make began the
