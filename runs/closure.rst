@@ -240,4 +240,8 @@ The scan shift passed on all eight chains, and the pin-order check passed and fa
      - 1
      - 0
 
+``bash .ci/run`` on a clean clone of 066e655 with an empty HOME passed in 60 minutes. Its synthesized netlist and
+placed databases (``1_synth.v``, ``3_2_place.odb``, ``3_4_placed.odb``) are byte for byte those of this run, and
+their stamps are equal, so CI and this run shared the pinned thread counts' results.
+
 Not done in this run: the detour of the alignment mux stays, so setup before the ECO is still negative.

@@ -129,7 +129,8 @@ slew at every clock pin.
 - The ECO's slew pass still reads the pins over the limit from the text of `report_check_types`. Its bad input fakes
   the lost cell by wrapping the timer's map, since a cell removed from the database also leaves the timer.
 - `route.tcl` holds both routing steps, so a change of the detailed step reruns global routing too.
-- CI takes about an hour, above the 20-minute aim, mostly in global placement and the mutation check.
+- CI takes about an hour (60 minutes for `bash .ci/run` on a clean clone of 066e655 with an empty HOME), above the
+  20-minute aim, mostly in global placement and the mutation check.
 - SRAM figures rest on typical-only views and are estimates.
 
 ## Layout of the repository
