@@ -132,3 +132,4 @@ include flow/backend.mk
 include flow/views.mk
 include flow/signoff.mk
 include ci.mk
+include eco/eco.mk

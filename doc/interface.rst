@@ -234,11 +234,18 @@ counted, so FETCH_TIMEOUT need only cover the responder's own delays, whatever t
 does not restart the count, which therefore limits the responder's total delay over the whole request.
 
 The request ends with GAP_TIMEOUT in the first cycle that begins with the count at FETCH_TIMEOUT or above, but not
-before the second cycle after the edge that accepts it. A presented request is never withdrawn, so a request that is
-never accepted is not ended. A beat taken at the edge that begins the ending cycle is not used. An echo beat is then
-stale, and the rest of a response that has already started is discarded without a count in STALE_FETCH. A request that
-is accepted at its first edge and never answered therefore ends in the FETCH_TIMEOUT-th cycle after that edge (the
-second for a FETCH_TIMEOUT of 1).
+before the second cycle after the edge that accepts it. A beat taken at the edge that begins the ending cycle is not
+used. An echo beat is then stale and counts once in STALE_FETCH, and the rest of a response that has already started
+is discarded without a count. The end of a request never ends the discard of a stale response, so a stale response
+that is being discarded when the request ends is still discarded up to and including its last beat, and counts once.
+A request that is accepted at its first edge and never answered therefore ends in the FETCH_TIMEOUT-th cycle after
+that edge (the second for a FETCH_TIMEOUT of 1).
+
+A presented request is never withdrawn, so a request that is never accepted is not ended. It is shown to software
+instead. Counting the first cycle of ``fetch_req_valid`` as cycle 0, each cycle n from n = FETCH_TIMEOUT on in which the
+request is still not accepted sets GAP_TIMEOUT in ERROR_STATUS at the edge that ends cycle n + 1. The bit therefore
+reads 1 from the edge that ends cycle FETCH_TIMEOUT + 1, and a write of 1 does not clear it while the request waits.
+Once the request is accepted it ends with GAP_TIMEOUT as above. A FETCH_TIMEOUT of 0 shows nothing.
 
 Output
 ------
