@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the
 plan. Each finding below came with a failing case, and the plan was changed as stated. A second review of the plan
-added the cases D1 to D6. The test or run named in the last column is a run of the top-level testbench
-(``tb/rodeo_ktls_tb.sv``) unless it says otherwise.
+added the cases D1 to D6. The rows from E1 on belong to release 1.1, a functional ECO of the signed-off layout. They
+hold the errata of release 1.0 in the fetch port and the testbench, and the findings of the review of the ECO plan.
+The test or run named in the last column is a run of the top-level testbench (``tb/rodeo_ktls_tb.sv``) unless it
+says otherwise. For the E rows it is the testbench with the release 1.1 patch (``eco/bench.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,10 @@ added the cases D1 to D6. The test or run named in the last column is a run of t
      - Serious
      - E(K, J0) is issued directly after the record's last keystream block.
      - ``test=latency``
+   * - E6
+     - A stale echo beat is taken at the edge that begins the cycle in which a request times out, and STALE_FETCH
+       counts it twice. Release 1.0 counts 2 for each such response, whether the echo is the request's own or that
+       of an older request.
+     - Minor
+     - Such a beat is not used and counts once, as the interface page gives under Fetch port.
+     - ``test=fetch``: the request's own echo and an older request's echo at that edge, at FETCH_TIMEOUT of 1 and 40
