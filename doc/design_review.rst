@@ -155,6 +155,17 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
      - Serious
      - E(K, J0) is issued directly after the record's last keystream block.
      - ``test=latency``
+   * - E1
+     - FETCH_TIMEOUT is 1, and the first beat of a three-beat stale response is taken at the edge that accepts a
+       request, which sets the discard flag. The responder pauses, and the time-out comes in a cycle with no beat
+       taken and clears the flag. The rest of the stale response then counts in STALE_FETCH a second time, or, when
+       the next request for the same gap is open, its second beat matches that request's echo word and its wrong gap
+       bytes give a kind 1 segment a wrong tag. Release 1.0 does both.
+     - Serious
+     - A time-out never clears the discard flag. Its next state is the beat logic's value or-ed with the time-out's
+       own set, so a stale response counts once and is discarded to its last beat.
+     - ``test=fetch``: that case, and a stale echo taken two edges before a time-out of 40, each followed by the same
+       retransmission, whose request meets the rest of the stale response
    * - E6
      - A stale echo beat is taken at the edge that begins the cycle in which a request times out, and STALE_FETCH
        counts it twice. Release 1.0 counts 2 for each such response, whether the echo is the request's own or that
