@@ -23,3 +23,121 @@ eco-sources:
 # the top-level bench on the patched sources, outside sign-off
 eco-bench: eco-sources
 	bash $(ECO_SOURCES)/tb/run_bench.sh
+
+ECO_STAGE = BUILD=$(ECO_BUILD) $(STAGE)
+ECO_START = $(BUILD)/6_final.odb
+ECO_PATCH ?= $(ECO_BUILD)/patch.tcl
+export ECO_BUILD ECO_START ECO_PATCH
+
+.PHONY: eco-synth eco-cone eco-patch
+
+# the patched RTL through the same synthesis script and settings, in the ECO's own folder
+eco-synth: eco-sources
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) \
+	  VERILOG_FILES="$$(ls $(abspath $(ECO_SOURCES))/rtl/*.sv | sort | tr '\n' ' ')"
+
+# the gates that the patched netlist adds and removes, as commands on the routed database
+eco-cone: eco-synth
+	@$(ECO_STAGE) e0_cone $(ECO_BUILD)/patch.tcl "eco/cone.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v" \
+	  sh -c 'mkdir -p $(ECO_BUILD)/reports && python3 eco/cone.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v \
+	    $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/reports/e0_cone.txt $(SLOW_LIB_FILES)'
+
+# the patch on the routed 1.0 database: new cells in filler sites, and a global route of the changed nets
+eco-patch: eco-cone finish
+	@SETTINGS="MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS FLOW_THREADS" \
+	  $(ECO_STAGE) e1_patch $(ECO_BUILD)/e1_patched.odb "$(LOADER) eco/apply.tcl $(ECO_PATCH) $(ECO_START)" \
+	  $(OPENROAD) eco/apply.tcl
+
+.PHONY: eco-route eco-fill eco-extract eco-timing eco-finish eco-gds eco-patch-fails
+
+ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER VIA_IN_PIN_LAYER ROUTE_THREADS
+
+# detailed route of the nets that lost their wires
+eco-route: eco-patch
+	@SETTINGS="$(ECO_ROUTE_SETTINGS)" $(ECO_STAGE) e2_route $(ECO_BUILD)/e2_routed.odb \
+	  "$(LOADER) eco/route.tcl $(ECO_BUILD)/e1_patched.odb" \
+	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) eco/route.tcl
+
+# fill in the sites that the added cells left free
+eco-fill: eco-route
+	@SETTINGS="FILL_CELLS" $(ECO_STAGE) e3_fill $(ECO_BUILD)/e3_filled.odb "$(LOADER) eco/fill.tcl $(ECO_BUILD)/e2_routed.odb" \
+	  $(OPENROAD) eco/fill.tcl
+
+eco-extract: eco-fill
+	@SETTINGS="RCX_RULES" ECO_EXTRACT_DB=$(ECO_BUILD)/e3_filled.odb ECO_EXTRACT_SPEF=$(ECO_BUILD)/e3_filled.spef \
+	  $(ECO_STAGE) e4_extract $(ECO_BUILD)/e3_filled.spef "$(LOADER) eco/extract.tcl $(ECO_BUILD)/e3_filled.odb" \
+	  $(OPENROAD) eco/extract.tcl
+
+# threshold voltage swaps on the paths through the added cells, limited to them and their neighbours
+eco-timing: eco-extract
+	@SETTINGS="ECO_SETUP_MARGIN ECO_VT_ROUNDS FLOW_THREADS" $(ECO_STAGE) e5_timing $(ECO_BUILD)/e5_timed.odb \
+	  "$(LOADER) eco/timing.tcl $(SDC_FILE) $(ECO_BUILD)/e3_filled.odb $(ECO_BUILD)/e3_filled.spef" \
+	  $(OPENROAD) eco/timing.tcl
+
+eco-finish: eco-timing
+	@SETTINGS="RCX_RULES FLOW_THREADS" $(ECO_STAGE) e6_final $(ECO_BUILD)/6_final.odb \
+	  "$(LOADER) eco/final.tcl $(SDC_FILE) $(ECO_BUILD)/e5_timed.odb" \
+	  $(OPENROAD) eco/final.tcl
+
+eco-gds: eco-finish
+	@SETTINGS="KIT_GDS GDS_ALLOW_EMPTY" BUILD=$(ECO_BUILD) $(STAGE) e7_gds $(ECO_BUILD)/6_final.gds \
+	  "$(FLOW_SCRIPTS)/gds.py $(ECO_BUILD)/6_final.def" klayout -zz -r $(FLOW_SCRIPTS)/gds.py
+
+# a patch that names a cell the start database lacks must stop the stage
+eco-patch-fails: finish
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call expect_failure,eco_missing_cell,ECO_PATCH=tests/cases/eco_missing_cell.tcl ECO_BUILD=$(ECO_BUILD)/missing_cell \
+	  $(OPENROAD) eco/apply.tcl,ECO FAIL: no cell u_fetch_port/_missing_)
+
+# views, release files and checks of the ECO database, by the 1.0 targets pointed at the ECO's folder
+# -o keeps make from taking the 1.0 stages as missing there
+ECO_RELEASE_DIR = views-1.1
+ECO_MAKE = $(MAKE) --no-print-directory -o finish -o gds -o eco BUILD=$(ECO_BUILD) NETLIST_WRITER=eco/final.tcl \
+  RELEASE_DIR=$(ECO_RELEASE_DIR)
+ECO_COMMITTED_RELEASE = $(shell sed -n '1s/^\# written by .* of commit \([^,]*\), run \(.*\)$$/RELEASE_COMMIT=\1 RELEASE_RUN=\2/p' \
+  $(ECO_RELEASE_DIR)/$(DESIGN_NAME).lef 2>/dev/null)
+ECO_SIGNOFF_CONFIG = signoff/rodeo_ktls_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+
+.PHONY: eco-views eco-release-files eco-release eco-signoff-run eco-signoff-scripts eco-signoff-scripts-fail \
+  eco-same-views eco-same-views-fails eco-signoff
+
+eco-views: eco-gds
+	@$(ECO_MAKE) views
+
+eco-release-files: eco-gds
+	@$(ECO_MAKE) release-files $(ECO_COMMITTED_RELEASE)
+
+eco-release: eco-gds
+	@$(ECO_MAKE) release
+
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# the project's own checks on the ECO database, each also on its bad input
+eco-signoff-scripts: eco-gds
+	@$(ECO_MAKE) -k clock-tree vt-share scan-shift outline power-sources model-match check-pin-order
+	XCHECK_DIR=$(ECO_BUILD)/xcheck scripts/xcheck.sh $$(ls $(ECO_SOURCES)/rtl/*.sv | grep -v ktls_pkg.sv)
+
+eco-signoff-scripts-fail: eco-gds
+	@$(ECO_MAKE) -k clock-tree-fails vt-share-fails scan-shift-fails outline-fails power-sources-fails \
+	  views-check-fails check-pin-order-fails
+	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails
+
+# the ECO changes no pin, so its abstract and pin-order file equal release 1.0's but for the heading line
+eco-same-views: eco-release-files
+	eco/same_views.sh views $(ECO_BUILD)/release
+
+eco-same-views-fails: eco-release-files
+	$(call expect_failure,eco_same_views_moved_pin,eco/same_views.sh views $(ECO_BUILD)/release \
+	  tests/cases/moved_pin_in_views.sed,FAIL)
+
+# release 1.0 and the ECO from one clean checkout, both configurations and every own check
+eco-signoff: eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco-release-files || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff-scripts eco-same-views eco-signoff-scripts-fail || status=1; \
+	if [ $$status -ne 0 ]; then echo "make eco-signoff: some step failed, see above"; fi; \
+	exit $$status

@@ -88,6 +88,9 @@ check-pin-order-fails: abstract pin-order
 RELEASE_COMMIT ?= $(shell git rev-parse HEAD)
 RELEASE_RUN ?= unnamed
 RELEASE = $(BUILD)/release
+# the folder of the committed views, one for each release
+RELEASE_DIR ?= views
+NETLIST_WRITER ?= flow/scripts/finish.tcl
 
 define release_text
 	@{ printf '$(3) written by $(2) from the database of commit %s, run %s$(4)\n' "$(RELEASE_COMMIT)" "$(RELEASE_RUN)"; \
@@ -101,7 +104,7 @@ release-files: view-files gds
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ss.lib,flow/scripts/timing_model.tcl,/*, */)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_tt.lib,flow/scripts/timing_model.tcl,/*, */)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ff.lib,flow/scripts/timing_model.tcl,/*, */)
-	$(call release_text,$(VIEWS)/$(DESIGN_NAME).v,flow/scripts/finish.tcl,//,)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME).v,$(NETLIST_WRITER),//,)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_func.sdc,flow/scripts/view_sdc.tcl,#,)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_shift.sdc,flow/scripts/view_sdc.tcl,#,)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_pin_order.txt,flow/scripts/pin_order.tcl,#,)
@@ -110,10 +113,10 @@ release-files: view-files gds
 
 release: release-files
 	@test "$(RELEASE_RUN)" != unnamed || { echo "make release: give RELEASE_RUN, the run that built the database"; exit 1; }
-	rm -rf views
-	cp -r $(RELEASE) views
+	rm -rf $(RELEASE_DIR)
+	cp -r $(RELEASE) $(RELEASE_DIR)
 
 # the commit and run that the committed views name
 # make signoff writes its release files with them, so that sign-off compares what the writers gave and not the header
 COMMITTED_RELEASE = $(shell sed -n '1s/^\# written by .* of commit \([^,]*\), run \(.*\)$$/RELEASE_COMMIT=\1 RELEASE_RUN=\2/p' \
-  views/$(DESIGN_NAME).lef 2>/dev/null)
+  $(RELEASE_DIR)/$(DESIGN_NAME).lef 2>/dev/null)
