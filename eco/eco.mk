@@ -29,7 +29,7 @@ ECO_START = $(BUILD)/6_final.odb
 ECO_PATCH ?= $(ECO_BUILD)/patch.tcl
 export ECO_BUILD ECO_START ECO_PATCH
 
-.PHONY: eco-synth eco-cone eco-patch
+.PHONY: eco-synth eco-cone eco-cone-fails eco-patch
 
 # the patched RTL through the same synthesis script and settings, in the ECO's own folder
 eco-synth: eco-sources
@@ -37,10 +37,16 @@ eco-synth: eco-sources
 	  VERILOG_FILES="$$(ls $(abspath $(ECO_SOURCES))/rtl/*.sv | sort | tr '\n' ' ')"
 
 # the gates that the patched netlist adds and removes, as commands on the routed database
-eco-cone: eco-synth
+# the cone must lie in the fetch port and the register block
+eco-cone: eco-synth synth
 	@$(ECO_STAGE) e0_cone $(ECO_BUILD)/patch.tcl "eco/cone.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v" \
 	  sh -c 'mkdir -p $(ECO_BUILD)/reports && python3 eco/cone.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v \
 	    $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/reports/e0_cone.txt $(SLOW_LIB_FILES)'
+	eco/cone_scope.sh $(ECO_BUILD)/reports/e0_cone.txt
+
+# a cone that reaches the tracker must fail the scope check
+eco-cone-fails:
+	$(call expect_failure,eco_cone_outside,eco/cone_scope.sh tests/cases/cone_outside.txt,FAIL cone scope)
 
 # the patch on the routed 1.0 database: new cells in filler sites, and a global route of the changed nets
 eco-patch: eco-cone finish
