@@ -150,8 +150,9 @@ kind and by bus together with every port that has no arc and the reason. ``MODEL
 Release
 ~~~~~~~
 
-``make release`` copies the views that the chip receives into the folder ``views/`` of the repository. The files are
-first written to ``build/rodeo_ktls/release``, where sign-off compares them with the committed ones.
+``make release`` copies the views that the chip receives into a folder of the repository, one for each release:
+``views/`` for release 1.0.1 and ``views-1.1/`` for release 1.1 (``RELEASE_DIR``). The files are first written to the
+build folder's ``release``, where sign-off compares them with the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +185,11 @@ database was built and the run, given to make as ``RELEASE_COMMIT`` (by default 
 ``RELEASE_RUN``. ``make signoff`` writes the files again with the commit and run that the committed views name, so
 that sign-off's comparison sees only what the writers gave.
 
-The writers repeat exactly. Each was run twice on the database of run r10 (the netlist by ``write_verilog`` with the
-arguments that ``finish.tcl`` gives it) and gave the same bytes. The abstract, the models, the constraints and the
+The writers repeat exactly on one database. Each was run twice on the database of run r10 (the netlist by
+``write_verilog`` with the arguments that ``finish.tcl`` gives it) and gave the same bytes. The constraints did not
+repeat across sessions until release 1.0.1: ``write_sdc`` lists the derates of library cells in the order of a table
+keyed by the cells' addresses, and a rebuild in another session wrote the same lines in another order.
+``view_sdc.tcl`` now sorts each run of such lines by cell name. The abstract, the models, the constraints and the
 netlist equal those of r10 itself, and the GDS differs from r10's only in its time fields. The GDS is now streamed
 with zero time fields, because KLayout writes either the current time or zeros and does not keep the kit cells' own
 dates, and ``gzip -n`` leaves the file name and time out of the compressed header. The SPEF carries the date of its

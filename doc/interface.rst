@@ -418,7 +418,7 @@ nothing. Good accesses answer OKAY.
 
 The whole 12-bit address is decoded, so an address that is not word aligned answers SLVERR. A write takes effect in
 the ``clk`` cycle in which ``axil_bvalid`` rises. A read returns the registers as they were one ``clk`` cycle before the
-``lite_clk`` edge that samples them, two ``lite_clk`` edges after the read address is accepted.
+``lite_clk`` edge that samples them, which is the first ``lite_clk`` edge after the edge that accepts the read address.
 
 Where requests meet on one register, the outcome is fixed. A counted event and a clearing write in the same ``clk``
 cycle leave the counter at 0. An error event and a write of 1 to the same ERROR_STATUS bit in the same cycle leave the
