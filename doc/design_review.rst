@@ -166,6 +166,16 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
        own set, so a stale response counts once and is discarded to its last beat.
      - ``test=fetch``: that case, and a stale echo taken two edges before a time-out of 40, each followed by the same
        retransmission, whose request meets the rest of the stale response
+   * - E2
+     - A gap request that the TX DMA never accepts hangs the engine with nothing visible to software. The first plan
+       for a stall bit set it at a FETCH_TIMEOUT of 0 in the first request cycle, and ERROR_STATUS has no free bit
+       for a new sticky flag, which would add a register to the frozen clock tree and scan chains.
+     - Serious
+     - An unaccepted request sets GAP_TIMEOUT through the existing error event from the edge that ends its cycle
+       FETCH_TIMEOUT + 1, only for a FETCH_TIMEOUT other than 0, while it stays presented. A write of 1 does not
+       clear the bit while the request waits. Once accepted, the request ends with GAP_TIMEOUT.
+     - ``test=fetch``: a request held unaccepted at FETCH_TIMEOUT of 0, 1 and 4,096, with reads of ERROR_STATUS on
+       the last sampled edge before the bit is due and the first one after it
    * - E6
      - A stale echo beat is taken at the edge that begins the cycle in which a request times out, and STALE_FETCH
        counts it twice. Release 1.0 counts 2 for each such response, whether the echo is the request's own or that
