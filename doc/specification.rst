@@ -202,6 +202,31 @@ DMA, the engine and the fetch responder, and one of the tracker's read-modify-wr
 cycle. ``make model`` runs them. Their sizes, the properties checked, what they leave out, and the cases that the
 testbench takes from them are given in the record tracker protocol models document.
 
+Fetch port
+----------
+
+The fetch port (``ktls_fetch_port``) presents the gap request that the decide step registers and passes the gap to
+the record walker in 16-byte beats. What is seen at its pins, including the time-out, is given in the interface page
+(section "Fetch port"). Every response beat is registered at the pins and handled in the next cycle.
+``fetch_rsp_ready`` comes straight from a register and is low only while a gap beat waits for the cipher ring. After
+the edge that accepts a request the port spends one cycle before it looks for the echo beat, so the handshake, the
+time-out count and the response beats keep their order at the pins.
+
+The time-out counter is cleared while the port is idle and counts the cycles in which the port waits on the TX DMA.
+A request ends with GAP_TIMEOUT once it has been accepted and the count has reached FETCH_TIMEOUT. After a failure
+the rest of the gap is delivered as zero beats marked as errors.
+
+A stale response is dropped with a discard flag, which a stale echo beat sets and the response's last beat clears. The
+beats in between are neither counted nor used. When a request ends in the middle of its own response, the flag is set
+for the rest of that response. The end of a request never clears the flag. Its next state is the value that the beat
+logic gives, or-ed with the time-out's own set, so a stale response that is being discarded when the request times out
+is still discarded up to its last beat and counts once in STALE_FETCH.
+
+A request that the TX DMA does not accept stays presented, because a valid request is never withdrawn, and its count
+runs on. From the count of FETCH_TIMEOUT on, the port raises its registered time-out event in every cycle until the
+request is accepted. This is the event that sets GAP_TIMEOUT in ERROR_STATUS when a request ends, so no register is
+added, and it wins over a write of 1 to the bit. A FETCH_TIMEOUT of 0 turns off both the time-out and this flag.
+
 Control path stages
 -------------------
 
@@ -512,3 +537,32 @@ At 1.0 GHz with 30 ps of setup uncertainty, a west input with a 450 ps budget le
 first register's setup, and a west output with 500 ps leaves about 470 ps for the clock-to-output and the wire. The east
 budgets of 400 ps leave about 570 ps. The intake and output registers therefore sit next to their pins, and the bus
 between them crosses the block straight.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Content
+   * - 1.0
+     - The signed-off database of run r11 and its hand-off views
+   * - 1.0.1
+     - The SDC views of release 1.0 written again from its database. The writer listed the derates of library cells
+       in an order that depended on the session, and it now sorts them by cell name. The design and the other views
+       are unchanged.
+   * - 1.1
+     - Three errata of release 1.0 corrected by a logic ECO on its routed database
+
+The errata of release 1.0 are all in the fetch port and the testbench. The time-out cleared the discard flag, so a
+stale echo beat handled in the cycle of a time-out was counted twice in STALE_FETCH, and a time-out cut short the
+discard of a stale response that was running, whose next beat was then handled as a first beat. A request that the TX
+DMA never accepted stopped the engine with nothing visible to software. The testbench compared an unexpected gap
+request only with the last four of a connection's eight checkpoints. In release 1.1 the fetch port follows the rules
+of section "Fetch port" above, and the testbench compares all eight checkpoints.
+
+Release 1.1 is a logic ECO on the routed database of release 1.0, not a new implementation. The sources of release
+1.0 are kept as they are, so make still rebuilds that database, and the changes to the RTL and the testbench are
+patches in ``eco/`` that make applies to a copy of the sources.
