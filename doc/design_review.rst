@@ -174,8 +174,9 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
      - An unaccepted request sets GAP_TIMEOUT through the existing error event from the edge that ends its cycle
        FETCH_TIMEOUT + 1, only for a FETCH_TIMEOUT other than 0, while it stays presented. A write of 1 does not
        clear the bit while the request waits. Once accepted, the request ends with GAP_TIMEOUT.
-     - ``test=fetch``: a request held unaccepted at FETCH_TIMEOUT of 0, 1 and 4,096, with reads of ERROR_STATUS on
-       the last sampled edge before the bit is due and the first one after it
+     - ``test=fetch``: a request held unaccepted at FETCH_TIMEOUT of 0, 1 and 4,096, in both phases to
+       ``lite_clk``, with reads of ERROR_STATUS on the last sampled edge before the bit is due and the first one
+       after it
    * - E6
      - A stale echo beat is taken at the edge that begins the cycle in which a request times out, and STALE_FETCH
        counts it twice. Release 1.0 counts 2 for each such response, whether the echo is the request's own or that

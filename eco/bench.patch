@@ -1,6 +1,6 @@
 diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 --- a/tb/rodeo_ktls_tb.sv	2026-12-26 23:24:24.159050455 +0000
-+++ b/tb/rodeo_ktls_tb.sv	2026-12-27 00:10:04.781561019 +0000
++++ b/tb/rodeo_ktls_tb.sv	2026-12-27 00:20:37.654540492 +0000
 @@ -377,12 +377,17 @@
  
    // fetch responder
@@ -218,7 +218,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    task automatic set_timeout(logic [15:0] value);
      write_register(REG_FETCH_TIMEOUT, {16'b0, value});
      expect_timeout = value;
-@@ -2054,10 +2164,174 @@
+@@ -2054,10 +2164,177 @@
      end
    endtask
  
@@ -280,19 +280,21 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +
 +  // a gap request held unaccepted by fetch_req_ready. ERROR_STATUS is read while it waits,
 +  // and each read is judged by the edge that it samples, counted from the edge that ends
-+  // the request's first cycle. aim -1 places one read on the last odd edge before the bit
-+  // is due and aim 1 on the first one at or after it
++  // the request's first cycle. Reads sample odd edges only, so the request is queued with
++  // either phase, and aim -1 places one read on the last odd edge before the bit is due and
++  // aim 1 on the first one at or after it
 +  longint unsigned request_delay = 0;
 +  int clear_offset[3] = '{default: -1};
 +  int set_offset[3] = '{default: 1000000};
 +
-+  task automatic unaccepted_request(int index, logic [15:0] timeout, int aim);
++  task automatic unaccepted_request(int index, logic [15:0] timeout, int phase, int aim);
 +    ktls_packet expected;
 +    longint unsigned anchor;
 +    longint unsigned present;
 +    longint unsigned due;
 +    longint unsigned wanted = 0;
 +    longint unsigned aimed = 0;
++    bit aimed_value = 0;
 +    longint unsigned sampled;
 +    longint unsigned sampled_edges[$];
 +    logic [31:0] value;
@@ -304,10 +306,10 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +    fetch_ready_percent = 0;
 +    fetch_plan.push_back(timeout == 0 ? FETCH_NORMAL : FETCH_LOSE);
 +
-+    // queue the retransmission on a lite_clk edge, so that the request keeps its phase, and
-+    // the aimed read beside it, since it can be due before the request appears
++    // queue the retransmission at a set phase to the lite_clk edges, and the aimed read
++    // beside it, since it can be due before the request appears
 +    @(posedge lite_clk);
-+    anchor = cycle + 40;
++    anchor = cycle + 40 + phase;
 +    if (aim != 0) begin
 +      due = anchor + request_delay + timeout + 1;
 +      wanted = aim < 0 ? due - 1 - due % 2 : due + 1 - due % 2;
@@ -329,12 +331,13 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +        sampled_edges.push_back(sampled);
 +        values.push_back(value[ERROR_GAP_TIMEOUT]);
 +        aimed = sampled;
++        aimed_value = value[ERROR_GAP_TIMEOUT];
 +      end
 +    join
 +    while (fetch_present_cycle < anchor) @(posedge clk);
 +    present = fetch_present_cycle;
 +    due = present + timeout + 1;
-+    if (index == 0) begin
++    if (index == 0 && phase == 0) begin
 +      request_delay = present - anchor;
 +      $display("request presented %0d edges after the retransmission was queued", request_delay);
 +    end
@@ -367,7 +370,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +    end
 +    report(wrong == 0, $sformatf("FETCH_TIMEOUT %0d: %0d of %0d reads of GAP_TIMEOUT differ from the page%s", timeout,
 +                                 wrong, values.size(), aim == 0 ? "" : $sformatf(", one aimed at offset %0d read %0d",
-+                                 int'(aimed) - int'(present), values[sampled_edges.size() - 1])));
++                                 int'(aimed) - int'(present), aimed_value)));
 +
 +    // accepted at last, it ends as GAP_TIMEOUT, and the bit then clears
 +    fetch_ready_percent = 100;
@@ -393,7 +396,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      longint delay;
      intake_gap_percent = 10;
      sink_stall_percent = 10;
-@@ -2188,6 +2462,51 @@
+@@ -2188,6 +2465,54 @@
      check_registers();
      clear_status();
  
@@ -415,21 +418,24 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +
 +    // a request that is never accepted, shown in ERROR_STATUS from the edge that ends cycle
 +    // FETCH_TIMEOUT + 1 and never at 0. The first request gives the delay from the queued
-+    // retransmission to its request, so that later reads can be aimed before it appears
++    // retransmission to its request, so that later reads can be aimed before it appears, and
++    // the reads of both phases together pin the first edge at which the bit reads 1
 +    intake_gap_percent = 0;
 +    sink_stall_percent = 0;
-+    unaccepted_request(0, 0, 0);
-+    unaccepted_request(1, 1, -1);
-+    unaccepted_request(1, 1, 1);
-+    unaccepted_request(2, 16'h1000, -1);
-+    unaccepted_request(2, 16'h1000, 1);
++    unaccepted_request(0, 0, 0, 0);
++    foreach (unaccepted_timeouts[i]) begin
++      for (int phase = 0; phase < 2; phase++) begin
++        unaccepted_request(i + 1, unaccepted_timeouts[i], phase, -1);
++        unaccepted_request(i + 1, unaccepted_timeouts[i], phase, 1);
++      end
++    end
 +    report(clear_offset[0] > 16'h1000 && set_offset[0] == 1000000,
 +           $sformatf("FETCH_TIMEOUT 0: GAP_TIMEOUT never read 1, last read at offset %0d", clear_offset[0]));
 +    foreach (unaccepted_timeouts[i]) begin
 +      int index = i + 1;
 +      int due = unaccepted_timeouts[i] + 1;
 +      string first_set = set_offset[index] == 1000000 ? "never" : $sformatf("at offset %0d", set_offset[index]);
-+      report(clear_offset[index] < due && set_offset[index] >= due && set_offset[index] - clear_offset[index] <= 2,
++      report(clear_offset[index] == due - 1 && set_offset[index] == due,
 +             $sformatf("FETCH_TIMEOUT %0d: GAP_TIMEOUT last read 0 at offset %0d and first read 1 %s, due from offset %0d",
 +                       unaccepted_timeouts[i], clear_offset[index], first_set, due));
 +    end
