@@ -200,7 +200,9 @@ context load waits until the payload FIFO is empty and the ring, the GHASH unit 
 These rules were checked before the RTL in two Murphi models of the record tracker, one of the messages between the TX
 DMA, the engine and the fetch responder, and one of the tracker's read-modify-write pipeline over its tables, cycle by
 cycle. ``make model`` runs them. Their sizes, the properties checked, what they leave out, and the cases that the
-testbench takes from them are given in the record tracker protocol models document.
+testbench takes from them are given in the record tracker protocol models document. For release 1.1 the message
+model takes a fetch response beat by beat through the discard flag, and it checks that a stale response counts once
+and that a request left unaccepted past its time-out shows GAP_TIMEOUT.
 
 Fetch port
 ----------

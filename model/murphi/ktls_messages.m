@@ -59,6 +59,8 @@ type
     live: boolean;
   end;
 
+  request_state_t: enum { REQUEST_OVERDUE, REQUEST_ECHO, REQUEST_RECEIVE };
+
   connection_state_t: record
     valid: boolean;
     generation: generation_t;
@@ -92,9 +94,15 @@ var
   context: packet_t;
   request_valid: boolean;
   request: fetch_word_t;
+  request_state: request_state_t;
+  gap_timeout_shown: boolean;
+  port_discard: boolean;
 
   responder: array [0..RESPONDER_DEPTH-1] of held_request_t;
   responder_count: 0..RESPONDER_DEPTH;
+  responding: boolean;
+
+  response_reset: boolean;
 
   reset_done: boolean;
 
@@ -279,6 +287,8 @@ procedure close_request();
 begin
   request_valid := false;
   undefine request;
+  undefine request_state;
+  undefine gap_timeout_shown;
   for i := 0 to RESPONDER_DEPTH-1 do
     if i < responder_count then
       responder[i].live := false;
@@ -287,6 +297,15 @@ begin
       undefine responder[i].word.last;
     end;
   end;
+end;
+
+procedure accept_request();
+begin
+  responder[responder_count].word := request;
+  responder[responder_count].live := true;
+  responder_count := responder_count + 1;
+  request_state := REQUEST_ECHO;
+  undefine gap_timeout_shown;
 end;
 
 procedure start_accumulator(var e: entry_t);
@@ -333,8 +352,13 @@ begin
   undefine context;
   request_valid := false;
   undefine request;
+  undefine request_state;
+  undefine gap_timeout_shown;
+  port_discard := false;
   undefine responder;
   responder_count := 0;
+  responding := false;
+  undefine response_reset;
   reset_done := false;
 end;
 
@@ -344,7 +368,7 @@ ruleset c: connection_t do
 
   ruleset g: generation_t do
     rule "host loads a key"
-      intake_count < INTAKE_DEPTH & (host[c].loaded -> g != host[c].generation)
+      !responding & intake_count < INTAKE_DEPTH & (host[c].loaded -> g != host[c].generation)
     ==>
     var p: packet_t;
     begin
@@ -360,7 +384,7 @@ ruleset c: connection_t do
     -- data first sent under an earlier key, whose record starts before the
     -- current key start
     rule "host retransmits old-key data"
-      host[c].loaded & g != host[c].generation & intake_count = 0
+      !responding & host[c].loaded & g != host[c].generation & intake_count = 0
     ==>
     var p: packet_t;
     begin
@@ -377,7 +401,7 @@ ruleset c: connection_t do
   end;
 
   rule "host sends a fresh segment"
-    host[c].loaded & host[c].position < SEGMENTS & intake_count < INTAKE_DEPTH
+    !responding & host[c].loaded & host[c].position < SEGMENTS & intake_count < INTAKE_DEPTH
   ==>
   var p: packet_t;
   begin
@@ -391,7 +415,8 @@ ruleset c: connection_t do
 
   ruleset u: unit_t do
     rule "host retransmits"
-      retransmit_start(u) & host[c].loaded & retransmit_end(u) <= 3*host[c].position & intake_count = 0
+      !responding & retransmit_start(u) & host[c].loaded & retransmit_end(u) <= 3*host[c].position
+      & intake_count = 0
     ==>
     var p: packet_t;
     begin
@@ -412,7 +437,8 @@ end;
 -- intake
 
 rule "engine accepts a packet"
-  intake_count > 0
+  !responding
+  & intake_count > 0
   & (intake[0].kind = LOAD -> fifo_count = 0 & !request_valid)
   & (intake[0].kind = FRESH | intake[0].kind = RETRANSMIT -> fifo_count < FIFO_DEPTH)
 ==>
@@ -476,7 +502,8 @@ end;
 ruleset i: 0..FIFO_DEPTH-1 do
 
   rule "tracker decides a segment"
-    i < fifo_count
+    !responding
+    & i < fifo_count
     & !fifo[i].decided
     & (forall j: 0..FIFO_DEPTH-1 do j < i -> fifo[j].decided end)
     & !(fifo[i].kind = FRESH & write_back_pending(i))
@@ -524,7 +551,7 @@ ruleset i: 0..FIFO_DEPTH-1 do
     end;
   end;
 
-  ruleset t: tag_t do
+  ruleset t: tag_t; accepted: boolean do
     rule "tracker requests a gap"
       i < fifo_count
       & !fifo[i].decided
@@ -549,12 +576,19 @@ ruleset i: 0..FIFO_DEPTH-1 do
       request.connection := c;
       request.first := gap_start(c, u);
       request.last := hash_end(u);
-      responder[responder_count].word := request;
-      responder[responder_count].live := true;
-      responder_count := responder_count + 1;
       e.gap := GAP_WAIT;
       e.decided := true;
       undefine e.era;
+
+      -- the TX DMA accepts the request at once or only after its time-out.
+      -- a stale beat is handled alike before and after acceptance, so a
+      -- wait that ends before the time-out adds no behaviour
+      if accepted then
+        accept_request();
+      else
+        request_state := REQUEST_OVERDUE;
+        gap_timeout_shown := true;
+      end;
       end;
     end;
   end;
@@ -563,54 +597,9 @@ end;
 
 -- fetch port
 
--- the engine compares the whole echoed word, and the model only its tag
-ruleset short: boolean do
-  rule "responder answers a request"
-    responder_count > 0
-  ==>
-  var w: index_t;
-  begin
-    alias held: responder[0] do
-
-    if request_valid & held.word.tag = request.tag then
-      assert "order: fetch response taken for another request" held.live;
-      w := waiting_entry();
-      if w = FIFO_DEPTH then
-        error "fetch response matched but no segment waits for it";
-      end;
-      if short then
-        cover "short gap" true;
-        fail(fifo[w]);
-      else
-        if held.word.first = fifo[w].accumulator.covered then
-          fifo[w].accumulator.covered := held.word.last;
-        end;
-        assert "data: gap hashed onto the wrong accumulator"
-          right_accumulator(fifo[w].accumulator, fifo[w].connection,
-                            first_record(fifo[w].start), hash_end(fifo[w].start));
-        fifo[w].gap := GAP_DONE;
-        undefine fifo[w].accumulator;
-      end;
-      close_request();
-    else
-      cover "stale fetch response discarded" true;
-    end;
-
-    end;
-    pop_responder();
-  end;
-end;
-
-rule "responder loses a request"
-  responder_count > 0
-==>
-begin
-  pop_responder();
-end;
-
-rule "fetch request times out"
-  request_valid
-==>
+-- the end of a request never ends the discard of a stale response. the
+-- flag is set for the rest of a response that was being received
+procedure time_out();
 var w: index_t;
 begin
   w := waiting_entry();
@@ -618,14 +607,144 @@ begin
     error "fetch request open but no segment waits for it";
   end;
   cover "fetch time-out" true;
+  if port_discard then
+    cover "time-out while a stale response is discarded" true;
+  end;
+  port_discard := port_discard | request_state = REQUEST_RECEIVE;
   fail(fifo[w]);
   close_request();
+end;
+
+rule "fetch request times out"
+  request_valid & (request_state = REQUEST_ECHO | request_state = REQUEST_RECEIVE)
+==>
+begin
+  time_out();
+end;
+
+-- a request accepted after its time-out ends before its echo can be used
+rule "TX DMA accepts a request after its time-out"
+  request_valid & request_state = REQUEST_OVERDUE & responder_count < RESPONDER_DEPTH
+==>
+begin
+  cover "request accepted after its time-out" true;
+  accept_request();
+  time_out();
+end;
+
+-- the model keeps GAP_TIMEOUT only while a request waits past its time-out.
+-- from then on the port raises the event that sets it in every cycle
+rule "software clears GAP_TIMEOUT"
+  request_valid & request_state = REQUEST_OVERDUE & gap_timeout_shown
+==>
+begin
+  cover "GAP_TIMEOUT cleared while a request waits past its time-out" true;
+
+  -- the set of the same cycle wins over the clear
+  gap_timeout_shown := request_state = REQUEST_OVERDUE;
+end;
+
+-- the engine compares the whole echoed word, and the model only its tag
+procedure handle_beat(first: boolean; last: boolean);
+var w: index_t;
+begin
+  alias held: responder[0] do
+
+  if port_discard then
+    port_discard := !last;
+  elsif request_valid & request_state = REQUEST_ECHO & first & held.word.tag = request.tag then
+    assert "order: fetch response taken for another request" held.live;
+    w := waiting_entry();
+    if w = FIFO_DEPTH then
+      error "fetch response matched but no segment waits for it";
+    end;
+    if last then
+      cover "short gap" true;
+      fail(fifo[w]);
+      close_request();
+    else
+      request_state := REQUEST_RECEIVE;
+    end;
+  elsif request_valid & request_state = REQUEST_RECEIVE then
+    if first then
+      error "first beat of a response while a gap is received";
+    end;
+    w := waiting_entry();
+    if held.word.first = fifo[w].accumulator.covered then
+      fifo[w].accumulator.covered := held.word.last;
+    end;
+    assert "data: gap hashed onto the wrong accumulator"
+      right_accumulator(fifo[w].accumulator, fifo[w].connection,
+                        first_record(fifo[w].start), hash_end(fifo[w].start));
+    fifo[w].gap := GAP_DONE;
+    undefine fifo[w].accumulator;
+    close_request();
+  else
+    if first then
+      cover "stale fetch response discarded" true;
+    else
+      cover "stale beat after rst_n" true;
+    end;
+    assert "STALE_FETCH: a stale response counts once" first | response_reset;
+    response_reset := false;
+    port_discard := !last;
+  end;
+
+  end;
+end;
+
+-- a response is its echo beat, then one gap beat unless it is short. only
+-- the open request is answered short, because a short stale response is a
+-- single beat that no discard follows.
+-- between the two beats only the fetch port's own rules, the gap request and
+-- rst_n are taken. the others act on state that the port does not read, so
+-- taking them before the echo beat or after the last beat loses no trace.
+-- a stale response that starts with no request open is taken in one step.
+-- its last beat is discarded whatever request comes first, and rst_n inside
+-- a stale response is reached with a request open
+ruleset short: boolean do
+  rule "responder sends a first beat"
+    responder_count > 0 & !responding & (short -> responder[0].live)
+  ==>
+  var together: boolean;
+  begin
+    together := short | !request_valid;
+    response_reset := false;
+    if together then
+      handle_beat(true, short);
+      if !short then
+        handle_beat(false, true);
+      end;
+      undefine response_reset;
+      pop_responder();
+    else
+      handle_beat(true, false);
+      responding := true;
+    end;
+  end;
+end;
+
+rule "responder sends the last beat"
+  responding
+==>
+begin
+  handle_beat(false, true);
+  responding := false;
+  undefine response_reset;
+  pop_responder();
+end;
+
+rule "responder loses a request"
+  responder_count > 0 & !responding
+==>
+begin
+  pop_responder();
 end;
 
 -- output, encrypting as the payload leaves the FIFO
 
 rule "engine sends the oldest segment"
-  fifo_count > 0 & fifo[0].decided & fifo[0].gap != GAP_WAIT
+  !responding & fifo_count > 0 & fifo[0].decided & fifo[0].gap != GAP_WAIT
 ==>
 var s: slot_t;
 var r: record_id_t;
@@ -668,7 +787,8 @@ end;
 -- reset
 
 -- rst_n empties the engine but not the SRAMs, the packets that the host has
--- not handed over, or the requests that the responder holds
+-- not handed over, or the requests that the responder holds. a response in
+-- progress goes on, and its count starts again with STALE_FETCH
 rule "rst_n"
   !reset_done
 ==>
@@ -685,10 +805,20 @@ begin
   context_valid := false;
   undefine context;
   close_request();
+  port_discard := false;
+  if responding then
+    response_reset := true;
+  end;
 end;
 
 invariant "one fetch request is open at a time"
   request_valid = (waiting_entry() != FIFO_DEPTH);
+
+invariant "unaccepted request past its time-out is shown"
+  request_valid -> (request_state = REQUEST_OVERDUE -> gap_timeout_shown);
+
+invariant "discard only inside a response"
+  port_discard -> responding;
 
 liveness "engine drains"
   intake_count = 0 & fifo_count = 0 & !request_valid;
