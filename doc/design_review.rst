@@ -184,3 +184,15 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
      - Minor
      - Such a beat is not used and counts once, as the interface page gives under Fetch port.
      - ``test=fetch``: the request's own echo and an older request's echo at that edge, at FETCH_TIMEOUT of 1 and 40
+   * - E7
+     - The testbench held a retransmission's gap request to the nearest checkpoint only when that checkpoint was among
+       the last four of the connection's eight. Otherwise any earlier checkpoint of the record, even one written
+       over, or the record start passed, so an engine that searched four slots would pass. The model also left out
+       the checkpoints that fresh segments sent again write.
+     - Minor
+     - Every gap request must start at the latest of the connection's last eight checkpoints in the segment's record
+       at or before the segment, or else at the record start. Every good fresh segment adds a checkpoint to the
+       model.
+     - ``test=fetch``: retransmissions whose nearest checkpoint is the fifth to ninth most recent. Release 1.0
+       passes them, and a wrong checkpoint planted in the model as the fifth most recent fails the new check and
+       passed the old one.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 --- a/tb/rodeo_ktls_tb.sv	2026-12-26 23:24:24.159050455 +0000
-+++ b/tb/rodeo_ktls_tb.sv	2026-12-27 00:20:37.654540492 +0000
++++ b/tb/rodeo_ktls_tb.sv	2026-12-27 00:27:28.541334818 +0000
 @@ -377,12 +377,17 @@
  
    // fetch responder
@@ -20,7 +20,17 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      bit stale = 0;
    endclass
  
-@@ -421,6 +426,12 @@
+@@ -390,9 +395,7 @@
+     connection_model stream;
+     int connection = 0;
+     logic [31:0] end_seq = '0;
+-    logic [31:0] allowed[$];
+     logic [31:0] latest = '0;
+-    bit strict = 0;
+     bit required = 0;
+     ktls_packet packet;
+ 
+@@ -421,6 +424,12 @@
    longint unsigned fetch_present_cycle = 0;
    bit fetch_valid_before = 0;
    logic [63:0] request_log[$];
@@ -33,7 +43,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    localparam int TIMEOUT_SLACK = 16;
  
    function automatic logic [52:0] gap_word(int number, logic [31:0] gap_seq, int length);
-@@ -439,6 +450,13 @@
+@@ -439,6 +448,13 @@
      request_log.delete();
    endfunction
  
@@ -47,7 +57,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    function automatic fetch_response stale_response(logic [63:0] word, int bytes);
      fetch_response stale = new();
      stale.stale = 1;
-@@ -453,6 +471,17 @@
+@@ -453,6 +469,17 @@
      return stale;
    endfunction
  
@@ -65,11 +75,21 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    function automatic void fetch_requested();
      logic [63:0] word = fetch_req_data;
      logic [31:0] gap_seq = word[31:0];
-@@ -495,13 +524,35 @@
-         check(gap_seq == gap.latest, $sformatf("gap for %s starts at %08h, the latest checkpoint is %08h",
-                                                gap.packet.name, gap_seq, gap.latest));
-       end
+@@ -487,21 +514,37 @@
+                          word, number, gap_seq, gap_length));
+     end else begin
+       gap_expectation gap = gap_queue[found];
+-      bit allowed = 0;
+-      foreach (gap.allowed[i]) if (gap.allowed[i] == gap_seq) allowed = 1;
+-      check(allowed, $sformatf("gap for %s starts at %08h, which is neither the record start nor a checkpoint",
+-                               gap.packet.name, gap_seq));
+-      if (gap.strict) begin
+-        check(gap_seq == gap.latest, $sformatf("gap for %s starts at %08h, the latest checkpoint is %08h",
+-                                               gap.packet.name, gap_seq, gap.latest));
+-      end
 -      if (mode == FETCH_LOSE || mode == FETCH_LATE) begin
++      check(gap_seq == gap.latest, $sformatf("gap for %s starts at %08h, the nearest checkpoint held is %08h",
++                                             gap.packet.name, gap_seq, gap.latest));
 +      if (mode == FETCH_LOSE || mode == FETCH_LATE || mode == FETCH_AT_TIMEOUT
 +          || mode == FETCH_STALE_AT_TIMEOUT || mode == FETCH_STALE_PAUSED) begin
          gap.packet.error_after_cycle = fetch_present_cycle + expect_timeout;
@@ -102,7 +122,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // reply from the bench's own copy of the stream
      if (mode == FETCH_LOSE) return;
      served = gap_length;
-@@ -513,6 +564,12 @@
+@@ -513,6 +556,12 @@
        reply.start_cycle = cycle + expect_timeout + fetch_late_delay;
        reply.stale = 1;
      end
@@ -115,7 +135,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      reply.data.push_back(word);
      reply.keep.push_back(8'hff);
      first = stream == null ? -1 : int'(gap_seq - stream.base);
-@@ -561,6 +618,11 @@
+@@ -561,6 +610,11 @@
        check(0, "a fetch response beat was taken that the bench did not present");
        return;
      end
@@ -127,7 +147,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      if (response_beat == response.data.size() - 1) begin
        if (response.stale) seen_stale++;
        if (response.stale && record_events) stale_event_cycle.push_back(cycle);
-@@ -570,9 +632,33 @@
+@@ -570,9 +624,33 @@
      end
    endfunction
  
@@ -162,7 +182,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      if (bench_live && fetch_req_valid && fetch_req_ready) fetch_requested();
      if (bench_live && fetch_rsp_valid && fetch_rsp_ready) response_accepted();
      if (response == null && response_queue.size() != 0 && cycle >= response_queue[0].start_cycle) begin
-@@ -586,7 +672,10 @@
+@@ -586,7 +664,10 @@
        fetch_rsp_last <= 1'($urandom());
        fetch_req_ready <= 1'($urandom());
      end else begin
@@ -174,7 +194,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
          fetch_rsp_valid <= 1'b1;
          fetch_rsp_data <= response.data[response_beat];
          fetch_rsp_keep <= response.keep[response_beat];
-@@ -609,6 +698,7 @@
+@@ -609,6 +690,7 @@
      int response = -1;
      bit must_answer_okay = 0;
      bit done = 0;
@@ -182,7 +202,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    endclass
  
    lite_request write_requests[$];
-@@ -690,7 +780,10 @@
+@@ -690,7 +772,10 @@
          request.response = axil_rresp;
          break;
        end
@@ -194,7 +214,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
        lite_settle();
        if (address_done) axil_arvalid = 1'b0;
        axil_rready = $urandom_range(99) < lite_ready_percent;
-@@ -799,6 +892,23 @@
+@@ -799,6 +884,23 @@
      clear_seen();
    endtask
  
@@ -218,7 +238,87 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    task automatic set_timeout(logic [15:0] value);
      write_register(REG_FETCH_TIMEOUT, {16'b0, value});
      expect_timeout = value;
-@@ -2054,10 +2164,177 @@
+@@ -903,6 +1005,15 @@
+       expected.add_bytes(stream.expected, first, length);
+     endfunction
+ 
++    // an earlier fresh segment sent again, which writes a checkpoint at its end as well
++    function void fresh_again(int number, int first, int length);
++      ktls_packet packet;
++      ktls_packet expected;
++      build_fresh(connection[number], first, length, packet, expected);
++      connection[number].boundary.push_back(first + length);
++      send(packet, expected);
++    endfunction
++
+     // the next bytes of a connection's stream as one fresh segment
+     function ktls_packet fresh(int number, int length, int phase = -1);
+       connection_model stream = connection[number];
+@@ -957,37 +1068,26 @@
+       expected.add_bytes(stream.expected, first, length);
+     endfunction
+ 
+-    // the gap request of a retransmission that reaches its first tag byte. It is required
+-    // unless the record start, or a checkpoint at the segment or inside the tag that is
+-    // still among the connection's last eight, leaves no gap
++    // the gap request of a retransmission that reaches its first tag byte. The engine holds
++    // the connection's last eight checkpoints, and the gap starts at the latest of them in the
++    // segment's record at or before the segment, else at the record start. No request is
++    // needed when that point is the segment itself or lies inside the tag
+     function void expect_gap(connection_model stream, int first, int length, ktls_packet expected);
+       int index = stream.record_at(first);
+-      int record_first = stream.record_first[index];
+       int reach = first < stream.tag_first(index) ? first : stream.tag_first(index);
+-      bit closed = first == record_first;
+-      int latest = record_first;
+-      bit latest_recent = 1;
++      int latest = stream.record_first[index];
+       gap_expectation gap;
+       if (first + length <= stream.tag_first(index)) return;
++      for (int i = stream.boundary.size() - CHECKPOINT_SLOTS; i < stream.boundary.size(); i++) begin
++        if (i >= 0 && stream.boundary[i] > latest && stream.boundary[i] <= first) latest = stream.boundary[i];
++      end
+       gap = new();
+       gap.stream = stream;
+       gap.connection = stream.number;
+       gap.end_seq = stream.seq_at(first);
+       gap.packet = expected;
+-      gap.allowed.push_back(stream.seq_at(record_first));
+-      foreach (stream.boundary[i]) begin
+-        if (stream.boundary[i] > record_first && stream.boundary[i] <= first) begin
+-          gap.allowed.push_back(stream.seq_at(stream.boundary[i]));
+-          if (stream.boundary[i] >= reach && i >= stream.boundary.size() - CHECKPOINT_SLOTS) closed = 1;
+-          if (stream.boundary[i] > latest) begin
+-            latest = stream.boundary[i];
+-            latest_recent = i >= stream.boundary.size() - 4;
+-          end
+-        end
+-      end
+       gap.latest = stream.seq_at(latest);
+-      gap.strict = latest_recent;
+-      gap.required = !closed;
++      gap.required = latest < reach;
+       gap_queue.push_back(gap);
+     endfunction
+ 
+@@ -1347,14 +1447,8 @@
+     stream.add_record(3000);
+     for (int i = 0; i < 5; i++) void'(traffic.fresh(8, 1000));
+     wait_idle();
+-    begin
+-      ktls_packet packet;
+-      ktls_packet expected;
+-      traffic.build_fresh(stream, 3000, 1000, packet, expected);
+-      traffic.send(packet, expected);
+-      traffic.build_fresh(stream, 1000, 1000, packet, expected);
+-      traffic.send(packet, expected);
+-    end
++    traffic.fresh_again(8, 3000, 1000);
++    traffic.fresh_again(8, 1000, 1000);
+     void'(traffic.fresh(8, stream.stream_end() - stream.sent));
+     wait_idle();
+     void'(traffic.retransmit(8, 3500, stream.stream_end() - 3500));
+@@ -2054,10 +2148,177 @@
      end
    endtask
  
@@ -396,7 +496,37 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      longint delay;
      intake_gap_percent = 10;
      sink_stall_percent = 10;
-@@ -2188,6 +2465,54 @@
+@@ -2106,6 +2367,29 @@
+     section("tag of a 16,384-byte AES-256 record rebuilt from its record start at the reset FETCH_TIMEOUT");
+     check_registers();
+ 
++    // the checkpoint at 1,000 is the fifth to ninth most recent of its connection when the
++    // retransmission from 1,300 asks for its gap. The ninth has been written over, and so
++    // has the one at 500, so that gap starts at the record start
++    for (int age = 5; age <= 9; age++) begin
++      logic [52:0] wanted[$];
++      traffic.load(18, age % 2, $urandom());
++      stream = connection[18];
++      stream.add_record(2000);
++      for (int i = 0; i < age - 2; i++) stream.add_record(40);
++      void'(traffic.fresh(18, 500));
++      void'(traffic.fresh(18, 500));
++      void'(traffic.fresh(18, stream.record_first[1] - 1000));
++      for (int i = 0; i < age - 2; i++) void'(traffic.fresh(18, stream.record_size[i + 1]));
++      wait_idle();
++      request_log.delete();
++      void'(traffic.retransmit(18, 1300, stream.record_first[1] - 1300));
++      wait_idle();
++      if (age <= CHECKPOINT_SLOTS) wanted.push_back(gap_word(18, stream.seq_at(1000), 300));
++      else wanted.push_back(gap_word(18, stream.seq_at(0), 1300));
++      expect_requests($sformatf("gap with the checkpoint at 1,000 the %0dth most recent", age), wanted);
++    end
++    section("gaps from the fifth to ninth most recent checkpoint");
++
+     // a lost response ends with the time-out
+     set_timeout(300);
+     fetch_plan.push_back(FETCH_LOSE);
+@@ -2188,6 +2472,54 @@
      check_registers();
      clear_status();
  
@@ -451,3 +581,11 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // no time-out at 0
      set_timeout(0);
      fetch_delay_min = 600;
+@@ -2246,6 +2578,7 @@
+     while (fetch_plan.size() != 0) @(posedge clk);
+     repeat (20) @(posedge clk);
+     pulse_resets(1, 0, 0.5 * period_ns, stream.load_packet());
++    stream.boundary.delete();
+     expect_connections[17] = 1'b1;
+     enable_engine();
+     wait_idle();
