@@ -191,8 +191,9 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
        the checkpoints that fresh segments sent again write.
      - Minor
      - Every gap request must start at the latest of the connection's last eight checkpoints in the segment's record
-       at or before the segment, or else at the record start. Every good fresh segment adds a checkpoint to the
-       model.
-     - ``test=fetch``: retransmissions whose nearest checkpoint is the fifth to ninth most recent. Release 1.0
-       passes them, and a wrong checkpoint planted in the model as the fifth most recent fails the new check and
-       passed the old one.
+       at or before the segment, or else at the record start, and only a gap of no bytes goes without a request.
+       Every good fresh segment adds a checkpoint to the model.
+     - ``test=fetch``: retransmissions whose nearest checkpoint is the fifth to ninth most recent.
+       ``test=retransmit``: eight retransmissions behind thirteen checkpoints of one record. Release 1.0 passes
+       both, and a wrong checkpoint planted in the model as the fifth most recent fails the new check and passed
+       the old one.

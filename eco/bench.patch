@@ -1,6 +1,6 @@
 diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 --- a/tb/rodeo_ktls_tb.sv	2026-12-26 23:24:24.159050455 +0000
-+++ b/tb/rodeo_ktls_tb.sv	2026-12-27 00:27:28.541334818 +0000
++++ b/tb/rodeo_ktls_tb.sv	2026-12-27 00:43:58.780582442 +0000
 @@ -377,12 +377,17 @@
  
    // fetch responder
@@ -254,7 +254,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // the next bytes of a connection's stream as one fresh segment
      function ktls_packet fresh(int number, int length, int phase = -1);
        connection_model stream = connection[number];
-@@ -957,37 +1068,26 @@
+@@ -957,37 +1068,25 @@
        expected.add_bytes(stream.expected, first, length);
      endfunction
  
@@ -263,12 +263,12 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 -    // still among the connection's last eight, leaves no gap
 +    // the gap request of a retransmission that reaches its first tag byte. The engine holds
 +    // the connection's last eight checkpoints, and the gap starts at the latest of them in the
-+    // segment's record at or before the segment, else at the record start. No request is
-+    // needed when that point is the segment itself or lies inside the tag
++    // segment's record at or before the segment, else at the record start. Only a gap of no
++    // bytes is left without a request
      function void expect_gap(connection_model stream, int first, int length, ktls_packet expected);
        int index = stream.record_at(first);
 -      int record_first = stream.record_first[index];
-       int reach = first < stream.tag_first(index) ? first : stream.tag_first(index);
+-      int reach = first < stream.tag_first(index) ? first : stream.tag_first(index);
 -      bit closed = first == record_first;
 -      int latest = record_first;
 -      bit latest_recent = 1;
@@ -297,11 +297,11 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
        gap.latest = stream.seq_at(latest);
 -      gap.strict = latest_recent;
 -      gap.required = !closed;
-+      gap.required = latest < reach;
++      gap.required = latest != first;
        gap_queue.push_back(gap);
      endfunction
  
-@@ -1347,14 +1447,8 @@
+@@ -1347,14 +1446,8 @@
      stream.add_record(3000);
      for (int i = 0; i < 5; i++) void'(traffic.fresh(8, 1000));
      wait_idle();
@@ -318,7 +318,37 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      void'(traffic.fresh(8, stream.stream_end() - stream.sent));
      wait_idle();
      void'(traffic.retransmit(8, 3500, stream.stream_end() - 3500));
-@@ -2054,10 +2148,177 @@
+@@ -1409,6 +1502,29 @@
+       expect_requests("gap from record 0's first header byte", wanted);
+     end
+     section("retransmission of record 0's tag behind the segment that reuses its slot");
++
++    // thirteen checkpoints in one record, so the last eight lie at bytes 1,500 to 3,021. Each
++    // retransmission runs to the record end and fetches from the latest of them at or before
++    // its first byte, and one that starts on one of them fetches nothing
++    traffic.load(11, 1, $urandom());
++    stream = connection[11];
++    stream.add_record(3000);
++    for (int i = 0; i < 12; i++) void'(traffic.fresh(11, 250));
++    void'(traffic.fresh(11, stream.stream_end() - stream.sent));
++    wait_idle();
++    request_log.delete();
++    begin
++      int starts[8] = '{1250, 1400, 1500, 1600, 1750, 2100, 2999, 3010};
++      int sources[8] = '{0, 0, -1, 1500, -1, 2000, 2750, 3000};
++      logic [52:0] wanted[$];
++      foreach (starts[i]) begin
++        void'(traffic.retransmit(11, starts[i], stream.stream_end() - starts[i]));
++        if (sources[i] >= 0) wanted.push_back(gap_word(11, stream.seq_at(sources[i]), starts[i] - sources[i]));
++      end
++      wait_idle();
++      expect_requests("gaps from the last eight checkpoints", wanted);
++    end
++    section("retransmissions behind each of the last eight checkpoints of a record");
+     check_registers();
+   endtask
+ 
+@@ -2054,10 +2170,177 @@
      end
    endtask
  
@@ -496,7 +526,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      longint delay;
      intake_gap_percent = 10;
      sink_stall_percent = 10;
-@@ -2106,6 +2367,29 @@
+@@ -2106,6 +2389,29 @@
      section("tag of a 16,384-byte AES-256 record rebuilt from its record start at the reset FETCH_TIMEOUT");
      check_registers();
  
@@ -526,7 +556,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // a lost response ends with the time-out
      set_timeout(300);
      fetch_plan.push_back(FETCH_LOSE);
-@@ -2188,6 +2472,54 @@
+@@ -2188,6 +2494,54 @@
      check_registers();
      clear_status();
  
@@ -581,7 +611,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // no time-out at 0
      set_timeout(0);
      fetch_delay_min = 600;
-@@ -2246,6 +2578,7 @@
+@@ -2246,6 +2600,7 @@
      while (fetch_plan.size() != 0) @(posedge clk);
      repeat (20) @(posedge clk);
      pulse_resets(1, 0, 0.5 * period_ns, stream.load_packet());
