@@ -339,4 +339,7 @@ foreach net $routed_nets {
   puts $record "  $net"
 }
 close $record
+set file [open $::env(ECO_BUILD)/e1_nets.txt w]
+puts $file [join $routed_nets \n]
+close $file
 save_stage $::env(ECO_BUILD)/e1_patched.odb

@@ -61,7 +61,7 @@ ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 # detailed route of the nets that lost their wires
 eco-route: eco-patch
 	@SETTINGS="$(ECO_ROUTE_SETTINGS)" $(ECO_STAGE) e2_route $(ECO_BUILD)/e2_routed.odb \
-	  "$(LOADER) eco/route.tcl $(ECO_BUILD)/e1_patched.odb" \
+	  "$(LOADER) eco/route.tcl $(ECO_BUILD)/e1_patched.odb $(ECO_BUILD)/e1_nets.txt" \
 	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) eco/route.tcl
 
 # fill in the sites that the added cells left free
