@@ -56,13 +56,15 @@ eco-patch: eco-cone finish
 
 .PHONY: eco-route eco-fill eco-extract eco-timing eco-finish eco-gds eco-patch-fails
 
-ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER VIA_IN_PIN_LAYER ROUTE_THREADS
+# the router of the patched nets runs beside other jobs, so it has a thread count of its own
+export ECO_ROUTE_THREADS = 4
+ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER VIA_IN_PIN_LAYER ECO_ROUTE_THREADS
 
 # detailed route of the nets that lost their wires
 eco-route: eco-patch
 	@SETTINGS="$(ECO_ROUTE_SETTINGS)" $(ECO_STAGE) e2_route $(ECO_BUILD)/e2_routed.odb \
 	  "$(LOADER) eco/route.tcl $(ECO_BUILD)/e1_patched.odb $(ECO_BUILD)/e1_nets.txt" \
-	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) eco/route.tcl
+	  $(subst -threads $(FLOW_THREADS),-threads $(ECO_ROUTE_THREADS),$(OPENROAD)) eco/route.tcl
 
 # fill in the sites that the added cells left free
 eco-fill: eco-route

@@ -25,9 +25,9 @@ read_spef -corner fast $::env(ECO_BUILD)/6_final.spef
 set_propagated_clock [all_clocks]
 
 set report $reports/6_final.txt
-report_worst_slack -max -scene slow > $report
+report_worst_slack -max > $report
 report_tns -max >> $report
-report_worst_slack -min -scene fast >> $report
+report_worst_slack -min >> $report
 report_tns -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report

@@ -45,14 +45,14 @@ foreach inst $added {
 note "[llength $added] added cells, [expr {[dict size $neighbours] - [llength $added]}] neighbours"
 note "before: [timing]"
 
-proc cone_paths {delay scene count} {
+proc cone_paths {delay scene} {
   set paths {}
   foreach inst $::added {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {[llength $pin]} {
-          lappend paths {*}[find_timing_paths -path_delay $delay -scene $scene -through $pin -group_path_count 1]
+          lappend paths {*}[find_timing_paths -path_delay $delay -scenes $scene -through $pin -group_path_count 1]
         }
       }
     }
@@ -63,12 +63,12 @@ proc cone_paths {delay scene count} {
 # the worst setup and hold path through each added cell
 set worst_setup ""
 set worst_hold ""
-foreach path [cone_paths max slow 1] {
+foreach path [cone_paths max slow] {
   if {$worst_setup eq "" || [$path slack] < $worst_setup} {
     set worst_setup [$path slack]
   }
 }
-foreach path [cone_paths min fast 1] {
+foreach path [cone_paths min fast] {
   if {$worst_hold eq "" || [$path slack] < $worst_hold} {
     set worst_hold [$path slack]
   }
@@ -80,7 +80,7 @@ note [format "paths through the added cells before: setup %.2f ps at SS, hold %.
 set swapped 0
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   set count 0
-  foreach path [cone_paths max slow 1] {
+  foreach path [cone_paths max slow] {
     if {[$path slack] >= $::env(ECO_SETUP_MARGIN)} continue
     foreach pin [$path pins] {
       if {[$pin is_top_level_port]} continue
@@ -101,7 +101,7 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
 }
 note "$swapped cells to SLVT"
 set worst_setup ""
-foreach path [cone_paths max slow 1] {
+foreach path [cone_paths max slow] {
   if {$worst_setup eq "" || [$path slack] < $worst_setup} {
     set worst_setup [$path slack]
   }
