@@ -1,13 +1,13 @@
 diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
---- a/tb/rodeo_ktls_tb.sv	2026-12-26 23:24:24.159050455 +0000
-+++ b/tb/rodeo_ktls_tb.sv	2026-12-27 00:43:58.780582442 +0000
-@@ -377,12 +377,17 @@
+--- a/tb/rodeo_ktls_tb.sv
++++ b/tb/rodeo_ktls_tb.sv
+@@ -377,12 +377,18 @@
  
    // fetch responder
    typedef enum int {FETCH_NORMAL, FETCH_LOSE, FETCH_LATE, FETCH_SHORT, FETCH_LONG, FETCH_EMPTY,
 -                    FETCH_STALE_FIRST, FETCH_PREVIOUS_FIRST} fetch_mode_t;
 +                    FETCH_STALE_FIRST, FETCH_PREVIOUS_FIRST, FETCH_AT_TIMEOUT, FETCH_STALE_AT_TIMEOUT,
-+                    FETCH_STALE_PAUSED} fetch_mode_t;
++                    FETCH_STALE_PAUSED, FETCH_DATA_AT_TIMEOUT, FETCH_PAUSED} fetch_mode_t;
  
    class fetch_response;
      logic [63:0] data[$];
@@ -17,10 +17,11 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +    longint unsigned second_cycle = 0;
 +    longint unsigned resume_cycle = 0;
 +    int pause = 0;
++    int pause_beat = 1;
      bit stale = 0;
    endclass
  
-@@ -390,9 +395,7 @@
+@@ -390,9 +396,7 @@
      connection_model stream;
      int connection = 0;
      logic [31:0] end_seq = '0;
@@ -30,7 +31,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      bit required = 0;
      ktls_packet packet;
  
-@@ -421,6 +424,12 @@
+@@ -421,6 +425,12 @@
    longint unsigned fetch_present_cycle = 0;
    bit fetch_valid_before = 0;
    logic [63:0] request_log[$];
@@ -43,7 +44,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    localparam int TIMEOUT_SLACK = 16;
  
    function automatic logic [52:0] gap_word(int number, logic [31:0] gap_seq, int length);
-@@ -439,6 +448,13 @@
+@@ -439,6 +449,13 @@
      request_log.delete();
    endfunction
  
@@ -57,7 +58,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    function automatic fetch_response stale_response(logic [63:0] word, int bytes);
      fetch_response stale = new();
      stale.stale = 1;
-@@ -453,6 +469,17 @@
+@@ -453,6 +470,17 @@
      return stale;
    endfunction
  
@@ -75,7 +76,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    function automatic void fetch_requested();
      logic [63:0] word = fetch_req_data;
      logic [31:0] gap_seq = word[31:0];
-@@ -487,21 +514,37 @@
+@@ -487,21 +515,38 @@
                           word, number, gap_seq, gap_length));
      end else begin
        gap_expectation gap = gap_queue[found];
@@ -91,7 +92,8 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +      check(gap_seq == gap.latest, $sformatf("gap for %s starts at %08h, the nearest checkpoint held is %08h",
 +                                             gap.packet.name, gap_seq, gap.latest));
 +      if (mode == FETCH_LOSE || mode == FETCH_LATE || mode == FETCH_AT_TIMEOUT
-+          || mode == FETCH_STALE_AT_TIMEOUT || mode == FETCH_STALE_PAUSED) begin
++          || mode == FETCH_STALE_AT_TIMEOUT || mode == FETCH_STALE_PAUSED
++          || mode == FETCH_DATA_AT_TIMEOUT || mode == FETCH_PAUSED) begin
          gap.packet.error_after_cycle = fetch_present_cycle + expect_timeout;
        end
        stream = gap.stream;
@@ -122,7 +124,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // reply from the bench's own copy of the stream
      if (mode == FETCH_LOSE) return;
      served = gap_length;
-@@ -513,6 +556,12 @@
+@@ -513,6 +558,24 @@
        reply.start_cycle = cycle + expect_timeout + fetch_late_delay;
        reply.stale = 1;
      end
@@ -132,22 +134,32 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +      reply.start_cycle = timed_edge - 1;
 +      reply.stale = 1;
 +    end
++
++    // an own response that has started when the request ends. Its echo is good, so
++    // nothing of it is stale
++    if (mode == FETCH_DATA_AT_TIMEOUT) begin
++      timed_edge = timeout_edge();
++      timed_response = reply;
++      reply.start_cycle = timed_edge - 2;
++    end
++    if (mode == FETCH_PAUSED) begin
++      reply.pause_beat = 5;
++      reply.pause = expect_timeout + fetch_late_delay;
++    end
      reply.data.push_back(word);
      reply.keep.push_back(8'hff);
      first = stream == null ? -1 : int'(gap_seq - stream.base);
-@@ -561,6 +610,11 @@
+@@ -561,6 +624,9 @@
        check(0, "a fetch response beat was taken that the bench did not present");
        return;
      end
-+    if (response_beat == 0) begin
-+      response.first_cycle = cycle;
-+      response.resume_cycle = cycle + response.pause;
-+    end
++    if (response_beat == 0) response.first_cycle = cycle;
++    if (response_beat == response.pause_beat - 1) response.resume_cycle = cycle + response.pause;
 +    if (response_beat == 1) response.second_cycle = cycle;
      if (response_beat == response.data.size() - 1) begin
        if (response.stale) seen_stale++;
        if (response.stale && record_events) stale_event_cycle.push_back(cycle);
-@@ -570,9 +624,33 @@
+@@ -570,9 +636,33 @@
      end
    endfunction
  
@@ -182,19 +194,19 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      if (bench_live && fetch_req_valid && fetch_req_ready) fetch_requested();
      if (bench_live && fetch_rsp_valid && fetch_rsp_ready) response_accepted();
      if (response == null && response_queue.size() != 0 && cycle >= response_queue[0].start_cycle) begin
-@@ -586,7 +664,10 @@
+@@ -586,7 +676,10 @@
        fetch_rsp_last <= 1'($urandom());
        fetch_req_ready <= 1'($urandom());
      end else begin
 -      if (response != null && ((fetch_rsp_valid && !fetch_rsp_ready) || $urandom_range(99) >= fetch_gap_percent)) begin
-+      paused = response != null && response_beat > 0 && cycle < response.resume_cycle
++      paused = response != null && response_beat >= response.pause_beat && cycle < response.resume_cycle
 +               && !(fetch_req_valid && fetch_present_cycle > response.first_cycle);
 +      if (response != null
 +          && ((fetch_rsp_valid && !fetch_rsp_ready) || (!paused && $urandom_range(99) >= fetch_gap_percent))) begin
          fetch_rsp_valid <= 1'b1;
          fetch_rsp_data <= response.data[response_beat];
          fetch_rsp_keep <= response.keep[response_beat];
-@@ -609,6 +690,7 @@
+@@ -609,6 +702,7 @@
      int response = -1;
      bit must_answer_okay = 0;
      bit done = 0;
@@ -202,7 +214,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    endclass
  
    lite_request write_requests[$];
-@@ -690,7 +772,10 @@
+@@ -690,7 +784,10 @@
          request.response = axil_rresp;
          break;
        end
@@ -214,7 +226,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
        lite_settle();
        if (address_done) axil_arvalid = 1'b0;
        axil_rready = $urandom_range(99) < lite_ready_percent;
-@@ -799,6 +884,23 @@
+@@ -799,6 +896,23 @@
      clear_seen();
    endtask
  
@@ -238,7 +250,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
    task automatic set_timeout(logic [15:0] value);
      write_register(REG_FETCH_TIMEOUT, {16'b0, value});
      expect_timeout = value;
-@@ -903,6 +1005,15 @@
+@@ -903,6 +1017,15 @@
        expected.add_bytes(stream.expected, first, length);
      endfunction
  
@@ -254,7 +266,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // the next bytes of a connection's stream as one fresh segment
      function ktls_packet fresh(int number, int length, int phase = -1);
        connection_model stream = connection[number];
-@@ -957,37 +1068,25 @@
+@@ -957,37 +1080,25 @@
        expected.add_bytes(stream.expected, first, length);
      endfunction
  
@@ -301,7 +313,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
        gap_queue.push_back(gap);
      endfunction
  
-@@ -1347,14 +1446,8 @@
+@@ -1347,14 +1458,8 @@
      stream.add_record(3000);
      for (int i = 0; i < 5; i++) void'(traffic.fresh(8, 1000));
      wait_idle();
@@ -318,7 +330,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      void'(traffic.fresh(8, stream.stream_end() - stream.sent));
      wait_idle();
      void'(traffic.retransmit(8, 3500, stream.stream_end() - 3500));
-@@ -1409,6 +1502,29 @@
+@@ -1409,6 +1514,29 @@
        expect_requests("gap from record 0's first header byte", wanted);
      end
      section("retransmission of record 0's tag behind the segment that reuses its slot");
@@ -348,7 +360,33 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      check_registers();
    endtask
  
-@@ -2054,10 +2170,177 @@
+@@ -1533,6 +1661,7 @@
+     ktls_packet segment;
+     ktls_packet expected;
+     ktls_packet packet;
++    logic [31:0] stale_count;
+     int first;
+     intake_gap_percent = 10;
+     sink_stall_percent = 10;
+@@ -1655,6 +1784,17 @@
+     traffic.mark_error(expected, ERROR_GAP_SHORT, traffic.beat_of(1300, stream.tag_first(0)));
+     void'(traffic.fresh(11, 100));
+     check_error_case(ERROR_GAP_SHORT, "gap response three bytes long");
++
++    // the gap of 296 bytes ends on a full beat, so the beat that ends the request is not the
++    // last of the response. The rest is discarded and, its echo having matched, is not stale
++    fetch_plan.push_back(FETCH_LONG);
++    expected = traffic.retransmit(11, 1296, 725);
++    traffic.mark_error(expected, ERROR_GAP_SHORT, traffic.beat_of(1296, stream.tag_first(0)));
++    void'(traffic.fresh(11, 100));
++    wait_idle();
++    read_register(REG_STALE_FETCH, stale_count);
++    expect_value(stale_count, 0, "gap response three bytes long after a full beat: STALE_FETCH");
++    check_error_case(ERROR_GAP_SHORT, "gap response three bytes long after a full beat");
+     fetch_plan.push_back(FETCH_EMPTY);
+     expected = traffic.retransmit(11, 1400, 621);
+     traffic.mark_error(expected, ERROR_GAP_SHORT, traffic.beat_of(1400, stream.tag_first(0)));
+@@ -2054,10 +2194,204 @@
      end
    endtask
  
@@ -406,6 +444,33 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +                     timed_response == null ? 0 : timed_response.second_cycle, timed_end));
 +    report(count_after - count_before == 1,
 +           $sformatf("%s: STALE_FETCH went up by %0d, expected 1", label, count_after - count_before));
++  endtask
++
++  // an own response that has started when its request times out, then the same
++  // retransmission answered in full. The gap of 100 bytes is 13 data beats
++  task automatic response_at_timeout(fetch_mode_t mode, logic [15:0] timeout, string label);
++    ktls_packet expected;
++    logic [31:0] count_before;
++    logic [31:0] count_after;
++    set_timeout(timeout);
++    read_register(REG_STALE_FETCH, count_before);
++    timed_response = null;
++    fetch_plan.push_back(mode);
++    expected = traffic.retransmit(14, 2996, 1105);
++    traffic.mark_error(expected, ERROR_GAP_TIMEOUT, 0);
++    wait_idle();
++    repeat (64) @(posedge clk);
++    read_register(REG_STALE_FETCH, count_after);
++    if (mode == FETCH_DATA_AT_TIMEOUT) begin
++      report(timed_response != null && timed_response.second_cycle == timed_edge,
++             $sformatf("%s: first data beat taken at edge %0d, the edge that begins the ending cycle is %0d", label,
++                       timed_response == null ? 0 : timed_response.second_cycle, timed_edge));
++    end
++    report(count_after == count_before,
++           $sformatf("%s: STALE_FETCH went up by %0d, expected 0", label, count_after - count_before));
++    set_timeout(16'h1000);
++    void'(traffic.retransmit(14, 2996, 1105));
++    wait_idle();
 +  endtask
 +
 +  // a gap request held unaccepted by fetch_req_ready. ERROR_STATUS is read while it waits,
@@ -526,7 +591,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      longint delay;
      intake_gap_percent = 10;
      sink_stall_percent = 10;
-@@ -2106,6 +2389,29 @@
+@@ -2106,6 +2440,29 @@
      section("tag of a 16,384-byte AES-256 record rebuilt from its record start at the reset FETCH_TIMEOUT");
      check_registers();
  
@@ -556,7 +621,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // a lost response ends with the time-out
      set_timeout(300);
      fetch_plan.push_back(FETCH_LOSE);
-@@ -2188,6 +2494,54 @@
+@@ -2188,6 +2545,62 @@
      check_registers();
      clear_status();
  
@@ -573,6 +638,14 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
 +    stale_across_timeout(1, 1, "stale echo taken with the request at the time-out of 1");
 +    stale_across_timeout(0, 40, "stale echo taken two edges before the time-out of 40");
 +    section("a time-out never ends the discard of a stale response");
++    check_registers();
++    clear_status();
++
++    // time-outs in the middle of an own response
++    response_at_timeout(FETCH_DATA_AT_TIMEOUT, 40, "data beat at the time-out of 40");
++    response_at_timeout(FETCH_DATA_AT_TIMEOUT, 300, "data beat at the time-out of 300");
++    response_at_timeout(FETCH_PAUSED, 40, "response paused after four data beats past the time-out of 40");
++    section("the rest of a response cut by the time-out is discarded without a count");
 +    check_registers();
 +    clear_status();
 +
@@ -611,7 +684,7 @@ diff -ruN a/tb/rodeo_ktls_tb.sv b/tb/rodeo_ktls_tb.sv
      // no time-out at 0
      set_timeout(0);
      fetch_delay_min = 600;
-@@ -2246,6 +2600,7 @@
+@@ -2246,6 +2659,7 @@
      while (fetch_plan.size() != 0) @(posedge clk);
      repeat (20) @(posedge clk);
      pulse_resets(1, 0, 0.5 * period_ns, stream.load_packet());
