@@ -194,3 +194,17 @@ netlist equal those of r10 itself, and the GDS differs from r10's only in its ti
 with zero time fields, because KLayout writes either the current time or zeros and does not keep the kit cells' own
 dates, and ``gzip -n`` leaves the file name and time out of the compressed header. The SPEF carries the date of its
 extraction and is not released.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the fetch port's handling of the time-out, as the interface page gives it (section "Fetch
+port"). A stale fetch response counts once in STALE_FETCH and is discarded to its last beat, and a gap request that
+the TX DMA leaves unaccepted past a non-zero FETCH_TIMEOUT sets GAP_TIMEOUT in ERROR_STATUS while it stays presented.
+Software can therefore see a stalled TX DMA. Nothing else at the ports or in the register map changes.
+
+The change was made as a logic ECO on release 1.0's routed database, so the outline, the pins, the power grid and
+the clock tree stay as they are. The abstract and the pin-order file in ``views-1.1/`` equal those of ``views/`` but
+for their first line, which ``eco/same_views.sh`` checks. The Liberty models, the netlist, the constraints of each mode
+and the GDS are written again from the ECO's database by the same scripts, except the netlist, which
+``eco/final.tcl`` writes. The chip can take the new views in place of the old ones without a new floorplan.

@@ -157,7 +157,17 @@ Each run below decided something about the flow or the design, and its record gi
      - 0
      - 11,194
      - 88,538
+   * - `rebuild <rebuild.rst>`_
+     - r12
+     - plain ``make signoff`` of release 1.0.1 from a clean clone, SIGNOFF PASS
+     - +0.014 after the ECO (-0.015 before)
+     - 0.0
+     - +0.011 at FF
+     - 0
+     - 0
+     - 11,194
+     - 88,538
 
-Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9, r10 and r11 are those
+Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 to r12 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,
 since its sign-off ran on the database without the ECO.

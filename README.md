@@ -15,6 +15,8 @@ scan shift, four-state reset, outline, feed points, views, model match, pin orde
 input. The run deviated from a plain `make signoff` in two ways that `runs/closure.rst` describes: commits were pulled
 into the clone between stages, and the stages from detailed routing on and the steps of `make signoff` were run with
 `-o global_route`, because the global route stage had read an earlier `route.tcl` whose global step is the same.
+Run r12 then rebuilt release 1.0.1 from a clean clone of df726eb with a plain `make signoff` as one command, and it
+ended in SIGNOFF PASS with every view written again equal to the committed one (`runs/rebuild.rst`).
 
 ## Release 1.0
 
@@ -38,9 +40,26 @@ make release RELEASE_RUN=NAME
 routing), as measured on r11: synthesis 6 minutes, the stages through placement 35, the clock tree 11, global routing
 23, detailed routing 68, the ECO, fill and GDS 8, the views 7, `signoff run` 27 on 12 threads and the project's checks
 about 28, which ran beside it. The release run of `signoff` took 33 minutes more on 14 threads. `make release`
-rewrites `views/` with the commit checked out. The writers repeat exactly on one database, and `make signoff` fails
-the rebuilt check unless a rebuild gives the committed views byte for byte. A whole rebuild has not been compared
-with r11, though the global route of r10's tree, run again at 4 threads, gave r10's figures exactly.
+rewrites `views/` with the commit checked out. `make signoff` fails the rebuilt check unless a rebuild gives the
+committed views byte for byte. The SDC views of release 1.0 did not repeat across sessions, which release 1.0.1
+corrects.
+
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with its two SDC views written again. A plain `make signoff` of db7281c in another
+session gave every view byte for byte but those two, which held the same lines with the derates of one library cell
+six lines later: `write_sdc` lists the derates of library cells in the order of a table keyed by the cells'
+addresses, which changes with the session. `flow/scripts/view_sdc.tcl` now sorts each run of such lines by cell name
+(81e0c4e). On r11's database the old writer gave another order when the libraries were read in reverse, and the new
+writer gave the same file byte for byte in both sessions. The SDC views in `views/` were written again from r11's
+database by the new writer (df726eb); they hold exactly the lines of release 1.0, and the design and the other seven
+views are unchanged.
+
+Run r12 (`runs/rebuild.rst`) is a plain `make signoff` of df726eb from a clean clone, as one command with nothing
+pulled in between, an empty HOME and the locked limits beside the clone. Every stage gave r11's figures, its GDS, DEF
+and netlist equal r11's byte for byte, and its `signoff run` ended in SIGNOFF PASS with 31 checks passed, rebuilt 9
+of 9, record 18 of 18 and nothing open. It took 3 hours 43 minutes to the end of sign-off on a machine that ran other
+jobs beside it. r12's own checks are listed in its record.
 
 ## RTL freeze
 
