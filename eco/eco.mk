@@ -60,11 +60,17 @@ eco-patch: eco-cone finish
 export ECO_ROUTE_THREADS = 4
 ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER VIA_IN_PIN_LAYER ECO_ROUTE_THREADS
 
-# detailed route of the nets that lost their wires
+# detailed route of the nets that lost their wires, in rounds: a round that ends with violations names the held
+# nets under them, and the next round routes those again too
 eco-route: eco-patch
 	@SETTINGS="$(ECO_ROUTE_SETTINGS)" $(ECO_STAGE) e2_route $(ECO_BUILD)/e2_routed.odb \
-	  "$(LOADER) eco/route.tcl $(ECO_BUILD)/e1_patched.odb $(ECO_BUILD)/e1_nets.txt" \
-	  $(subst -threads $(FLOW_THREADS),-threads $(ECO_ROUTE_THREADS),$(OPENROAD)) eco/route.tcl
+	  "$(LOADER) eco/route.tcl eco/held_shapes.py eco/def_routes.py eco/splice.tcl $(ECO_BUILD)/e1_patched.odb $(ECO_BUILD)/e1_nets.txt" \
+	  sh -c 'rm -f $(ECO_BUILD)/e2_neighbours.txt; \
+	    for round in 1 2 3 4; do \
+	      $(subst -threads $(FLOW_THREADS),-threads $(ECO_ROUTE_THREADS),$(OPENROAD)) eco/route.tcl; status=$$?; \
+	      [ $$status -eq 3 ] || break; \
+	    done; \
+	    [ $$status -eq 0 ] && $(OPENROAD) eco/splice.tcl'
 
 # fill in the sites that the added cells left free
 eco-fill: eco-route

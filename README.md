@@ -61,6 +61,36 @@ and netlist equal r11's byte for byte, and its `signoff run` ended in SIGNOFF PA
 of 9, record 18 of 18 and nothing open. It took 3 hours 43 minutes to the end of sign-off on a machine that ran other
 jobs beside it. r12's own checks are listed in its record.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 fixes the three errata of release 1.0 in the fetch port and the testbench as a late change to the
+signed-off block: a logic ECO on release 1.0's routed database. The sources of release 1.0 stay as they are, so make
+still rebuilds its database. The testbench cases and the RTL fix are patches in `eco/` (`bench.patch`, `rtl.patch`)
+that `make eco-sources` applies to a copy in `build/rodeo_ktls_eco/src`, and the ECO has its own sign-off level,
+`rodeo_ktls_eco` (`signoff/rodeo_ktls_eco.toml` with the locked `signoff/rodeo_ktls_eco.limits.toml`).
+
+| Erratum of 1.0 | Release 1.1 |
+|---|---|
+| A stale echo beat handled in the cycle of a time-out counted twice in STALE_FETCH, and a time-out cut short a running discard | The time-out never clears the discard flag |
+| A gap request that the TX DMA never accepts hung the engine with nothing visible to software | GAP_TIMEOUT is set while the request waits past a non-zero FETCH_TIMEOUT, through the existing event register |
+| The testbench checked an unexpected gap request against the last four checkpoints only | It checks all eight |
+
+The bench cases were committed first, each failing on the 1.0 RTL (881f312, 051d61f, 9584dbf, 21ff7b4, 8d53f2f;
+097aefd passes there and is shown by a planted wrong checkpoint), then the RTL patch (0292eac). On the patched
+sources every bench run passes, and the ECO level's function checks give coverage of 99.54% of lines and 98.82% of
+branches, and mutants 28 of 30 and 20 of 20 (seeds 2 and 3: 28 of 30 with 18 and 14 of 20); the four-state reset
+check passes. The interface page, the specification, the integration notes and the Murphi message model state the
+1.1 rules; the Python reference model has no cycle timing and was not changed.
+
+The layout ECO is written and partly run (`runs/logic_eco.rst`). `eco/cone.py` compares the patched and the 1.0
+synthesized netlists by function and finds the changed cone: the next states of `discard` and `timeout_event` in the
+fetch port, 65 cells to add and 6 to remove, with 184 nets touched. `eco/apply.tcl` puts the patch into the 1.0
+database with every added cell in filler sites and no cell of the start database moved. The detailed route of the
+touched nets alone is not finished: OpenROAD's detailed router reroutes the whole block, so the route stage now routes
+them in a scratch session around the other nets' wires as obstructions and splices their wires back, and its first
+round ended with 9 violations against those obstructions. The stages after it, the ECO's sign-off, its views in
+`views-1.1/`, the further drc draws and a `make signoff` of both levels from a clean clone were not run.
+
 ## RTL freeze
 
 The RTL is frozen at commit 37cb1f4 with the outline that run r9 derived from it at the specification's starting
@@ -123,21 +153,22 @@ slew at every clock pin.
   unit to the egress data registers. Their first alignment mux also takes the GHASH unit's `retransmit_y`, so the
   placer puts it 60 um west of both ends of the path. Moving that stage east, by cloning it or by guiding the
   alignment unit's placement, needs another placement and was not tried.
-- The STALE_FETCH counter counts one stale response twice when a stale echo beat is handled in the cycle in which a
-  request times out: the time-out clears the discard flag that the stale beat has just set, so its next beat counts
-  again. The same override can cut short the discard of an earlier stale response. This was found by a testbench
-  case written for the fetch time-out, which fails on this RTL (STALE_FETCH reads 4 where 3 are expected). The case is
-  not in the testbench yet, because the RTL fix would need another whole run. It is the first RTL change for the next
-  release.
-- A gap request that the responder never accepts is never timed out, because a presented request is never withdrawn.
+- Release 1.0's three errata (STALE_FETCH counting a stale response twice at a time-out, an unaccepted gap request
+  invisible to software, and the bench's check of four checkpoints of eight) are fixed in release 1.1's patched
+  sources, but release 1.1's layout is not finished or signed off (see Release 1.1).
+- Release 1.1's detailed route of the touched nets ended its first round with 9 violations against the held wires;
+  the rounds that route the held nets under the violations again, and the stages after it, were not run.
+- Release 1.1's cone is 65 cells, mostly compare logic that ABC built from other partial terms; a resubstitution of
+  the two changed functions onto nets of the 1.0 netlist would need far fewer, and was not tried.
+- The drc draws that release 1.1 needs: with the first draw of the sign-off, 8 of the 28 windows that hold the ECO's
+  cells or nets (counted by `eco/drc_windows.py` on the trial patch) were drawn and 20 never were.
 - Two mutants survive the testbench, both out of reach of any input: the `UNIT_HEADER` term of the GHASH multiply
   select in `ktls_align` (the record walker never builds a unit of a third kind that ends a block), and a bit of the
   payload FIFO's almost-full compare (the 8-entry unit queue keeps the 128-entry FIFO under 8 beats, so the FIFO and
   its two register files are far larger than the traffic needs).
 - Seven branches stay uncovered, among them a fresh segment that matches the latest checkpoint with another low
   record number, whose output the specification does not define.
-- The testbench catches an unexpected gap request only where one of the connection's last four checkpoints closes
-  the gap, not the last eight. The protocol models' note ends a gap at the first tag byte, while the interface
+- The protocol models' note ends a gap at the first tag byte, while the interface
   specification and the RTL end it at the segment. Protocol model case 8, a retransmission scanning the checkpoints
   while the overwriting segment is in flight, cannot arise in this RTL, which makes a retransmission wait for every
   earlier segment.
@@ -166,7 +197,8 @@ slew at every clock pin.
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project writes, among them the bad inputs that its checks must fail on |
-| `views/` | The hand-off views of the release, written by `make release` from the signed-off database |
+| `views/` | The hand-off views of release 1.0.1, written by `make release` from the signed-off database |
+| `eco/` | Release 1.1's patches of the frozen bench and RTL, its changed-cone script and the stages of its logic ECO |
 
 ## Tools
 
@@ -183,17 +215,20 @@ bash .ci/run
 It installs what the checks use and runs `make ci`: `signoff run signoff/rodeo_ktls.toml --only lock,design,bench,coverage,mutants`,
 the reference model's tests, the unit testbenches, the flow through global placement and timing repair with the flow's
 own checks (each also seen to fail on a bad input), the floorplan and scan check, and `signoff run --early` on the
-placed database. Other targets:
+placed database, then the ECO level's lock, design, bench and coverage checks on the patched sources and its changed
+cone against the placed stages' synthesized netlist (with the cone's scope check and its bad input). Other targets:
 
 | Target | Does |
 |---|---|
 | `make place` | Synthesis and the stages through placement, into `build/rodeo_ktls` |
 | `make gds` | The clock tree, global and detailed routing, the ECO, fill and extraction, and the GDS |
-| `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input, then the same for release 1.1's ECO (`make eco-signoff`), whose route stage does not finish yet; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | The hand-off views in `build/rodeo_ktls/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin-order file |
 | `make model-match` | Each Liberty model against the flat routed macro at its corner |
 | `make check-pin-order` | The pin-order file, the abstract and the database against each other, and every east stream pin against its west partner |
 | `make release RELEASE_RUN=NAME` | The hand-off views of the routed database into `views/`, each text file headed by its generator, commit and run |
+| `make eco-sources`, `make eco-bench` | The patched copy of the sources for release 1.1, and its testbench |
+| `make eco-cone`, `make eco-gds` | Release 1.1's changed cone, and its ECO stages on the routed 1.0 database into `build/rodeo_ktls_eco` |
 | `make bench` | The top-level testbench outside sign-off |
 | `make unit` | The unit testbenches |
 | `make model` | The Murphi models (outside CI) |
