@@ -157,6 +157,16 @@ Each run below decided something about the flow or the design, and its record gi
      - 0
      - 11,194
      - 88,538
+   * - `logic_eco <logic_eco.rst>`_
+     - r13
+     - release 1.1's logic ECO on r11's database: patch, route, fill and extraction; timing stage crashed
+     - -0.066 before the timing stage
+     - -4.8
+     - +0.011 at FF
+     - 0
+     - 0 from the router of the touched nets
+     - not measured
+     - 88,538 + 65 - 6
    * - `rebuild <rebuild.rst>`_
      - r12
      - plain ``make signoff`` of release 1.0.1 from a clean clone, SIGNOFF PASS

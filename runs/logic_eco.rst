@@ -8,6 +8,13 @@ folder, ``build/rodeo_ktls_eco``, only reads the 1.0 database and netlist, so no
 were run by ``make -o finish -o synth eco-gds`` in the working copy, with ``build/rodeo_ktls`` a copy of r11's folder,
 and not yet by ``make signoff`` from a clean clone.
 
+.. image:: logic_eco.png
+   :width: 800
+
+The picture is the north-west part of the patched database (x 0 to 160 um, y 112 to 172.8 um) after the patch stage:
+cells grey, M2 to M4 faint, the 65 added cells red. The fetch port lies in the channel along the west edge and in
+the strip above the SRAMs on the north edge, where its compare and count logic sits.
+
 Changed cone
 ------------
 
@@ -61,3 +68,23 @@ special and lose their guides, and the access points of release 1.0's router are
 writing its own over them. ``eco/splice.tcl`` then writes the routed wires, op by op, into the patched database,
 whose other wires stay as they were. A round that ends with violations names the held nets under them, and the next
 round routes those again too.
+
+The first round routed the 184 nets around 95,040 obstructions and ended after its 12 passes with 9 violations on M2
+(Lef58EolKeepOut, metal spacing and one short), most of them against obstructions next to the pins of added cells::
+
+    violation type: Short
+      srcs: obstruction:  obstruction:  obstruction:  net:u_fetch_port/eco_29_Y
+
+The held nets under them were 18 (5 in the fetch port, 10 in the GHASH multiplier, one in the register block and two
+buffer nets). The second round routed those 18 again with the 184, around 124,291 obstructions, and ended with no
+violation (21, 4, then 0 after its passes). The splice wrote the wires of all 202 nets into the patched database::
+
+    detailed route: 202 nets routed (18 of them neighbours) around 124291 obstructions, 0 violations left, 0 nets unrouted
+    spliced the wires of 202 nets, 18 of them neighbours routed again
+
+The first round ran to its end in the stage, which then stopped on a fault of its first wire export (a decoder
+call that Tcl cannot make), since replaced by the DEF. The second round was started by hand from the neighbour list
+that the first round's violation report gives, with the same script, because the stage would have repeated the
+18-minute first round, and the later stages were run by ``make -o eco-route``. The stage as committed has not run its
+rounds from start to end in one go. Fill then placed 52 filler cells in the gaps that the added cells left.
+

@@ -87,3 +87,9 @@ Sign-off::
 
 ``rebuilt`` compared the nine views written again by the run, the two SDC views among them, with the committed
 ``views/`` of release 1.0.1, and each was equal.
+
+``make signoff`` went on with the views and the project's own checks and exited with status 0 after 4 hours 23
+minutes. Each check passed and failed on its bad input: clock tree (latest sink 312.8 ps, skew 58.0 ps at SS), SLVT
+share 3.0%, scan shift through all eight chains, four-state reset, outline, feed points, views, model match (1,004
+arcs at each corner, clock-to-output within 9.8, 6.7 and 5.1 ps at SS, TT and FF), pin order and the ECO's lookup.
+

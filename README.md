@@ -58,8 +58,8 @@ views are unchanged.
 Run r12 (`runs/rebuild.rst`) is a plain `make signoff` of df726eb from a clean clone, as one command with nothing
 pulled in between, an empty HOME and the locked limits beside the clone. Every stage gave r11's figures, its GDS, DEF
 and netlist equal r11's byte for byte, and its `signoff run` ended in SIGNOFF PASS with 31 checks passed, rebuilt 9
-of 9, record 18 of 18 and nothing open. It took 3 hours 43 minutes to the end of sign-off on a machine that ran other
-jobs beside it. r12's own checks are listed in its record.
+of 9, record 18 of 18 and nothing open. `make signoff` exited with status 0 after 4 hours 23 minutes on a machine that ran other
+jobs beside it, with every project check passing and failing on its bad input.
 
 ## Release 1.1 (not signed off)
 
@@ -82,14 +82,17 @@ branches, and mutants 28 of 30 and 20 of 20 (seeds 2 and 3: 28 of 30 with 18 and
 check passes. The interface page, the specification, the integration notes and the Murphi message model state the
 1.1 rules; the Python reference model has no cycle timing and was not changed.
 
-The layout ECO is written and partly run (`runs/logic_eco.rst`). `eco/cone.py` compares the patched and the 1.0
-synthesized netlists by function and finds the changed cone: the next states of `discard` and `timeout_event` in the
-fetch port, 65 cells to add and 6 to remove, with 184 nets touched. `eco/apply.tcl` puts the patch into the 1.0
-database with every added cell in filler sites and no cell of the start database moved. The detailed route of the
-touched nets alone is not finished: OpenROAD's detailed router reroutes the whole block, so the route stage now routes
-them in a scratch session around the other nets' wires as obstructions and splices their wires back, and its first
-round ended with 9 violations against those obstructions. The stages after it, the ECO's sign-off, its views in
-`views-1.1/`, the further drc draws and a `make signoff` of both levels from a clean clone were not run.
+The layout ECO is written and partly run (run r13, `runs/logic_eco.rst`). `eco/cone.py` compares the patched and
+the 1.0 synthesized netlists by function and finds the changed cone: the next states of `discard` and
+`timeout_event` in the fetch port, 65 cells to add and 6 to remove, with 184 nets touched. `eco/apply.tcl` puts the
+patch into the 1.0 database with every added cell in filler sites and no cell of the start database moved.
+OpenROAD's detailed router reroutes the whole block of a routed database, so the route stage routes the touched nets
+in a scratch session around the other nets' wires as obstructions and splices their wires back. Its first round
+ended with 9 violations, and the second, which also routed the 18 held nets under them, with none. Fill and
+extraction followed, but the extracted timing of the patched database reads -65.91 ps of setup at SS (TNS
+-4,816 ps; release 1.0: +13.9 ps), hold +11.24 ps at FF, and the timing stage then crashed in OpenROAD. The cause is
+not found. The ECO's sign-off, its views in `views-1.1/`, the further drc draws and a `make signoff` of both levels
+from a clean clone were not run, and the ECO's layout checks stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -156,8 +159,10 @@ slew at every clock pin.
 - Release 1.0's three errata (STALE_FETCH counting a stale response twice at a time-out, an unaccepted gap request
   invisible to software, and the bench's check of four checkpoints of eight) are fixed in release 1.1's patched
   sources, but release 1.1's layout is not finished or signed off (see Release 1.1).
-- Release 1.1's detailed route of the touched nets ended its first round with 9 violations against the held wires;
-  the rounds that route the held nets under the violations again, and the stages after it, were not run.
+- Release 1.1's patched and routed database reads -65.91 ps of setup at SS before its timing stage, which crashed
+  in OpenROAD (segmentation fault in the search for the paths through the added cells). Whether the spliced wires
+  (written without pin references) or the rerouted nets cause the loss is not known. The route stage's rounds have not
+  run from start to end in one go (`runs/logic_eco.rst`).
 - Release 1.1's cone is 65 cells, mostly compare logic that ABC built from other partial terms; a resubstitution of
   the two changed functions onto nets of the 1.0 netlist would need far fewer, and was not tried.
 - The drc draws that release 1.1 needs: with the first draw of the sign-off, 8 of the 28 windows that hold the ECO's
