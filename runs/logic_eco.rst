@@ -88,3 +88,35 @@ that the first round's violation report gives, with the same script, because the
 18-minute first round, and the later stages were run by ``make -o eco-route``. The stage as committed has not run its
 rounds from start to end in one go. Fill then placed 52 filler cells in the gaps that the added cells left.
 
+Timing
+------
+
+The extracted timing of the patched, routed and filled database, before any timing repair::
+
+    65 added cells, 242 neighbours
+    before: setup -65.91 ps at SS (tns -4816.52), hold 11.24 ps at FF (tns 0.00)
+
+Release 1.0 signed off at +13.9 ps. The worst paths run from FETCH_TIMEOUT's register in the register block through
+the old time-out compare of the fetch port to the gap data registers, and the delay is lost where the added cells
+load old gates of that compare::
+
+     2   13.4  219.5  127.3  700.5 ^ u_fetch_port/_1961_/Y (AND3x1_ASAP7_75t_R)
+     ...
+                             -65.9   slack (VIOLATED)
+
+``_1961_`` now also drives ``eco_4``, and ``_1953_`` drives ``eco_5``, each through a rerouted wire, so an AND3x1
+that drove two loads before reaches 219.5 ps of slew. The cone's cut points are chosen by function alone, and the
+timing stage only swaps threshold voltages. A cut that prefers old nets off the critical compare, a buffer that
+isolates the added loads, or a larger driver for the tapped gates (which needs a placement and route of that cell)
+would each address it; none was tried. The timing stage then stopped with a segmentation fault in OpenROAD while it
+searched the paths through the added cells' outputs (``find_timing_paths -through``), so it saved no database, and
+the final, GDS and sign-off stages did not run.
+
+What was not run
+----------------
+
+The ECO's own sign-off (frozen, equiv, rtl, bench and gatesim on the final netlist, timing, drc, lvs), its views in
+``views-1.1/`` with their rebuilt check, the LEF and pin-order comparison with release 1.0 on real views, the further
+drc draws over the 28 windows that the ECO touches, the project's own checks on the ECO database, and a
+``make signoff`` of both levels from a clean clone.
+

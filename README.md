@@ -90,8 +90,9 @@ OpenROAD's detailed router reroutes the whole block of a routed database, so the
 in a scratch session around the other nets' wires as obstructions and splices their wires back. Its first round
 ended with 9 violations, and the second, which also routed the 18 held nets under them, with none. Fill and
 extraction followed, but the extracted timing of the patched database reads -65.91 ps of setup at SS (TNS
--4,816 ps; release 1.0: +13.9 ps), hold +11.24 ps at FF, and the timing stage then crashed in OpenROAD. The cause is
-not found. The ECO's sign-off, its views in `views-1.1/`, the further drc draws and a `make signoff` of both levels
+-4,816 ps; release 1.0: +13.9 ps), hold +11.24 ps at FF, and the timing stage then crashed in OpenROAD. The worst
+paths run through the old time-out compare, whose gates the added cells now also load over rerouted wires (an AND3x1
+reaches 219.5 ps of slew). The ECO's sign-off, its views in `views-1.1/`, the further drc draws and a `make signoff` of both levels
 from a clean clone were not run, and the ECO's layout checks stand in `signoff/pending`.
 
 ## RTL freeze
@@ -159,10 +160,11 @@ slew at every clock pin.
 - Release 1.0's three errata (STALE_FETCH counting a stale response twice at a time-out, an unaccepted gap request
   invisible to software, and the bench's check of four checkpoints of eight) are fixed in release 1.1's patched
   sources, but release 1.1's layout is not finished or signed off (see Release 1.1).
-- Release 1.1's patched and routed database reads -65.91 ps of setup at SS before its timing stage, which crashed
-  in OpenROAD (segmentation fault in the search for the paths through the added cells). Whether the spliced wires
-  (written without pin references) or the rerouted nets cause the loss is not known. The route stage's rounds have not
-  run from start to end in one go (`runs/logic_eco.rst`).
+- Release 1.1's patched and routed database reads -65.91 ps of setup at SS before its timing stage, because the
+  added cells load gates of the critical time-out compare over rerouted wires; the cone's cut points are chosen by
+  function alone and the timing stage only swaps threshold voltages. The timing stage then crashed in OpenROAD
+  (segmentation fault in the search for the paths through the added cells). The route stage's rounds have not run
+  from start to end in one go (`runs/logic_eco.rst`).
 - Release 1.1's cone is 65 cells, mostly compare logic that ABC built from other partial terms; a resubstitution of
   the two changed functions onto nets of the 1.0 netlist would need far fewer, and was not tried.
 - The drc draws that release 1.1 needs: with the first draw of the sign-off, 8 of the 28 windows that hold the ECO's
