@@ -157,16 +157,6 @@ Each run below decided something about the flow or the design, and its record gi
      - 0
      - 11,194
      - 88,538
-   * - `logic_eco <logic_eco.rst>`_
-     - r13
-     - release 1.1's logic ECO on r11's database: patch, route, fill and extraction; timing stage crashed
-     - -0.066 before the timing stage
-     - -4.8
-     - +0.011 at FF
-     - 0
-     - 0 from the router of the touched nets
-     - not measured
-     - 88,538 + 65 - 6
    * - `rebuild <rebuild.rst>`_
      - r12
      - plain ``make signoff`` of release 1.0.1 from a clean clone, SIGNOFF PASS
@@ -177,6 +167,16 @@ Each run below decided something about the flow or the design, and its record gi
      - 0
      - 11,194
      - 88,538
+   * - `logic_eco <logic_eco.rst>`_
+     - r13
+     - release 1.1's logic ECO on r11's database: patch, route, fill and extraction; timing stage crashed
+     - -0.066 before the timing stage
+     - -4.8
+     - +0.011 at FF
+     - 0
+     - 0 from the router of the touched nets
+     - not measured
+     - 88,597
 
 Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 to r12 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,
