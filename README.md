@@ -229,7 +229,7 @@ cone against the placed stages' synthesized netlist (with the cone's scope check
 |---|---|
 | `make place` | Synthesis and the stages through placement, into `build/rodeo_ktls` |
 | `make gds` | The clock tree, global and detailed routing, the ECO, fill and extraction, and the GDS |
-| `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input, then the same for release 1.1's ECO (`make eco-signoff`), whose route stage does not finish yet; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input, then the same for release 1.1's ECO (`make eco-signoff`), which stops at its timing stage; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | The hand-off views in `build/rodeo_ktls/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin-order file |
 | `make model-match` | Each Liberty model against the flat routed macro at its corner |
 | `make check-pin-order` | The pin-order file, the abstract and the database against each other, and every east stream pin against its west partner |
