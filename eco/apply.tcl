@@ -197,8 +197,10 @@ foreach inst $eco_added {
 global_connect
 
 # places
-# each added cell goes into the filler sites nearest the drivers of its inputs and the loads of its output, and
-# only those fillers make way, so that no cell of the start database moves
+# each added cell goes into the filler sites nearest the cells of the start database that drive its inputs and
+# load its output, and only those fillers make way, so that no cell of the start database moves
+# the added cells on its nets count only when it has no such neighbour: the long wires are then those between
+# added cells, and the start database's nets, some on critical paths, get short branches
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set fillers {}
 foreach inst [$block getInsts] {
@@ -216,9 +218,7 @@ foreach filler $fillers {
 set eco_fillers_removed {}
 set placed {}
 foreach inst $eco_added {
-  set x 0
-  set y 0
-  set count 0
+  set centres {start {} added {}}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
@@ -229,20 +229,33 @@ foreach inst $eco_added {
       if {$other_inst eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} {
         continue
       }
-      if {[lsearch -exact $eco_added $other_inst] >= 0 && [lsearch -exact $placed $other_inst] < 0} {
-        continue
+      if {[lsearch -exact $eco_added $other_inst] >= 0} {
+        if {[lsearch -exact $placed $other_inst] < 0} {
+          continue
+        }
+        set kind added
+      } else {
+        set kind start
       }
       set box [$other_inst getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
+      dict lappend centres $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {$count == 0} {
+  set centre [dict get $centres start]
+  if {![llength $centre]} {
+    set centre [dict get $centres added]
+  }
+  if {![llength $centre]} {
     eco_fail "[$inst getName] has no placed neighbour"
   }
-  set x [expr {$x / $count}]
-  set y [expr {$y / $count}]
+  set x 0
+  set y 0
+  foreach point $centre {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set x [expr {$x / [llength $centre]}]
+  set y [expr {$y / [llength $centre]}]
   set width [[$inst getMaster] getWidth]
 
   # nearest run of abutting fillers at least as wide as the cell

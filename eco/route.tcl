@@ -120,9 +120,11 @@ if {$violations > 0} {
   }
   close $file
   set found [dict create]
+  # the owner keeps the backslashes of its escaped brackets, as the database names the net, so the line is split
+  # on blanks and not read as a Tcl list
   set file [open $::env(ECO_BUILD)/e2_held_shapes.txt]
   foreach line [split [string trim [read $file]] \n] {
-    lassign $line layer x1 y1 x2 y2 owner
+    lassign [regexp -all -inline {\S+} $line] layer x1 y1 x2 y2 owner
     foreach marker $markers {
       lassign $marker mx1 my1 mx2 my2
       if {$x1 <= $mx2 + 100 && $mx1 - 100 <= $x2 && $y1 <= $my2 + 100 && $my1 - 100 <= $y2} {

@@ -45,68 +45,64 @@ foreach inst $added {
 note "[llength $added] added cells, [expr {[dict size $neighbours] - [llength $added]}] neighbours"
 note "before: [timing]"
 
-proc cone_paths {delay scene} {
-  set paths {}
-  foreach inst $::added {
+# OpenSTA frees the paths of one find_timing_paths call at the next, so each call's paths are read at once:
+# the worst slack of the paths through the added cells, and the instances on those below a margin
+# paths through the output of an added cell or of a neighbour: a neighbour that drives an added cell carries a new
+# load on old paths that need not pass the added cell
+proc cone_paths {delay scene {margin ""}} {
+  set worst ""
+  set below {}
+  foreach name [dict keys $::neighbours] {
+    set inst [[ord::get_db_block] findInst $name]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[llength $pin]} {
-          lappend paths {*}[find_timing_paths -path_delay $delay -scenes $scene -through $pin -group_path_count 1]
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      foreach path [find_timing_paths -path_delay $delay -scenes $scene -through $pin -group_path_count 1] {
+        set slack [$path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$margin ne "" && $slack < $margin} {
+          foreach path_pin [$path pins] {
+            if {![$path_pin is_top_level_port]} {
+              lappend below [get_full_name [$path_pin instance]]
+            }
+          }
         }
       }
     }
   }
-  return $paths
+  return [list $worst [lsort -unique $below]]
 }
 
-# the worst setup and hold path through each added cell
-set worst_setup ""
-set worst_hold ""
-foreach path [cone_paths max slow] {
-  if {$worst_setup eq "" || [$path slack] < $worst_setup} {
-    set worst_setup [$path slack]
-  }
-}
-foreach path [cone_paths min fast] {
-  if {$worst_hold eq "" || [$path slack] < $worst_hold} {
-    set worst_hold [$path slack]
-  }
-}
-note [format "paths through the added cells before: setup %.2f ps at SS, hold %.2f ps at FF" $worst_setup $worst_hold]
+set worst_setup [lindex [cone_paths max slow] 0]
+set worst_hold [lindex [cone_paths min fast] 0]
+note [format "paths through the added cells and their neighbours before: setup %.2f ps at SS, hold %.2f ps at FF" $worst_setup $worst_hold]
 
 # threshold voltage swaps, only on the added cells and their neighbours
 # an LVT or RVT cell and its SLVT twin share one layout, so the routes stay as they are
 set swapped 0
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   set count 0
-  foreach path [cone_paths max slow] {
-    if {[$path slack] >= $::env(ECO_SETUP_MARGIN)} continue
-    foreach pin [$path pins] {
-      if {[$pin is_top_level_port]} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {![dict exists $neighbours [$inst getName]]} continue
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(ICG|HB)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-      set twin [get_lib_cells -quiet ${stem}SL]
-      if {![llength $twin] || ![replace_cell [$pin instance] [lindex $twin 0]]} {
-        error "ECO FAIL: [$inst getName] ($master) has no SLVT twin to take"
-      }
-      note "  [$inst getName] $master to SLVT"
-      incr count
+  foreach name [lindex [cone_paths max slow $::env(ECO_SETUP_MARGIN)] 1] {
+    if {![dict exists $neighbours $name]} continue
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG|HB)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+    set twin [get_lib_cells -quiet ${stem}SL]
+    if {![llength $twin] || ![replace_cell [get_cells $name] [lindex $twin 0]]} {
+      error "ECO FAIL: $name ($master) has no SLVT twin to take"
     }
+    note "  $name $master to SLVT"
+    incr count
   }
   incr swapped $count
   if {!$count} break
 }
 note "$swapped cells to SLVT"
-set worst_setup ""
-foreach path [cone_paths max slow] {
-  if {$worst_setup eq "" || [$path slack] < $worst_setup} {
-    set worst_setup [$path slack]
-  }
-}
-note [format "paths through the added cells after: setup %.2f ps at SS" $worst_setup]
+set worst_setup [lindex [cone_paths max slow] 0]
+note [format "paths through the added cells and their neighbours after: setup %.2f ps at SS" $worst_setup]
 note "after: [timing]"
 close $report
 save_stage $::env(ECO_BUILD)/e5_timed.odb
