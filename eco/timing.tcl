@@ -59,12 +59,14 @@ proc cone_paths {delay scene {margin ""}} {
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {![llength $pin]} continue
       foreach path [find_timing_paths -path_delay $delay -scenes $scene -through $pin -group_path_count 1] {
-        set slack [$path slack]
+        # the property is in the constraints' unit, ps
+        set slack [get_property $path slack]
+        if {$slack eq "INF"} continue
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }
         if {$margin ne "" && $slack < $margin} {
-          foreach path_pin [$path pins] {
+          foreach path_pin [[$path path] pins] {
             if {![$path_pin is_top_level_port]} {
               lappend below [get_full_name [$path_pin instance]]
             }
