@@ -215,9 +215,9 @@ foreach filler $fillers {
   dict lappend rows [lindex $filler 0] $filler
 }
 
-set eco_fillers_removed {}
-set placed {}
-foreach inst $eco_added {
+# the centre of an added cell's neighbours: the cells of the start database on its nets, or, with none, the added
+# cells already given a place, from the dict of places
+proc neighbour_centre {inst places} {
   set centres {start {} added {}}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -229,16 +229,15 @@ foreach inst $eco_added {
       if {$other_inst eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} {
         continue
       }
-      if {[lsearch -exact $eco_added $other_inst] >= 0} {
-        if {[lsearch -exact $placed $other_inst] < 0} {
+      if {[lsearch -exact $::eco_added $other_inst] >= 0} {
+        if {![dict exists $places $other_inst]} {
           continue
         }
-        set kind added
+        dict lappend centres added [dict get $places $other_inst]
       } else {
-        set kind start
+        set box [$other_inst getBBox]
+        dict lappend centres start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
-      set box [$other_inst getBBox]
-      dict lappend centres $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
   set centre [dict get $centres start]
@@ -254,8 +253,57 @@ foreach inst $eco_added {
     incr x [lindex $point 0]
     incr y [lindex $point 1]
   }
-  set x [expr {$x / [llength $centre]}]
-  set y [expr {$y / [llength $centre]}]
+  return [list [expr {$x / [llength $centre]}] [expr {$y / [llength $centre]}]]
+}
+
+# an added cell whose output net will span more than ECO_LONG_NET_UM takes a stronger twin of its cell, in
+# proportion to the span (at most x4 for one stage), since the patch's cells come at the smallest drive
+set targets [dict create]
+foreach inst $eco_added {
+  dict set targets $inst [neighbour_centre $inst $targets]
+}
+set long_net [expr {round($::env(ECO_LONG_NET_UM) * 1000)}]
+set eco_upsized {}
+foreach inst $eco_added {
+  set points [list [dict get $targets $inst]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[dict exists $targets $other_inst]} {
+        lappend points [dict get $targets $other_inst]
+      } else {
+        set box [$other_inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  set master [[$inst getMaster] getName]
+  if {$span <= $long_net || ![regexp {^(.+?)x(\d+)(f?_ASAP7_75t_\w+)$} $master -> stem drive tail]} continue
+  set wanted [expr {min(4, int(ceil($drive * double($span) / $long_net)))}]
+  set stronger ""
+  foreach size {2 3 4} {
+    if {$size <= $drive} continue
+    set twin [[ord::get_db] findMaster ${stem}x${size}${tail}]
+    if {$twin ne "NULL"} {
+      set stronger $twin
+      if {$size >= $wanted} break
+    }
+  }
+  if {$stronger eq ""} continue
+  $inst swapMaster $stronger
+  lappend eco_upsized [format "%s %s %s %.1f" [$inst getName] $master [$stronger getName] [expr {$span / 1000.0}]]
+  puts [format "%s drives a net of %.1f um: %s to %s" [$inst getName] [expr {$span / 1000.0}] $master [$stronger getName]]
+}
+
+set eco_fillers_removed {}
+set placed [dict create]
+foreach inst $eco_added {
+  lassign [neighbour_centre $inst $placed] x y
   set width [[$inst getMaster] getWidth]
 
   # nearest run of abutting fillers at least as wide as the cell
@@ -308,7 +356,8 @@ foreach inst $eco_added {
   $inst setOrient $orient
   $inst setLocation $origin $row_y
   $inst setPlacementStatus PLACED
-  lappend placed $inst
+  set box [$inst getBBox]
+  dict set placed $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   puts [format "placed %s (%s) at %.3f %.3f um, %.1f um from its neighbours' centre" [$inst getName] \
     [[$inst getMaster] getName] [expr {$origin / 1000.0}] [expr {$row_y / 1000.0}] [expr {$best_distance / 1000.0}]]
 }
@@ -334,6 +383,10 @@ foreach inst $eco_added {
   set box [$inst getBBox]
   puts $record [format "  %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+puts $record "cells upsized for long nets [llength $eco_upsized]"
+foreach line $eco_upsized {
+  puts $record "  $line"
 }
 puts $record "cells removed [llength $eco_removed]"
 foreach cell $eco_removed {

@@ -49,8 +49,11 @@ eco-cone-fails:
 	$(call expect_failure,eco_cone_outside,eco/cone_scope.sh tests/cases/cone_outside.txt,FAIL cone scope)
 
 # the patch on the routed 1.0 database: new cells in filler sites, and a global route of the changed nets
+# a net of the patch longer than this (half perimeter, in um) gets a stronger driver
+export ECO_LONG_NET_UM = 40
+
 eco-patch: eco-cone finish
-	@SETTINGS="MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS FLOW_THREADS" \
+	@SETTINGS="MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENTS FLOW_THREADS ECO_LONG_NET_UM" \
 	  $(ECO_STAGE) e1_patch $(ECO_BUILD)/e1_patched.odb "$(LOADER) eco/apply.tcl $(ECO_PATCH) $(ECO_START)" \
 	  $(OPENROAD) eco/apply.tcl
 
@@ -96,6 +99,18 @@ eco-finish: eco-timing
 eco-gds: eco-finish
 	@SETTINGS="KIT_GDS GDS_ALLOW_EMPTY" BUILD=$(ECO_BUILD) $(STAGE) e7_gds $(ECO_BUILD)/6_final.gds \
 	  "$(FLOW_SCRIPTS)/gds.py $(ECO_BUILD)/6_final.def" klayout -zz -r $(FLOW_SCRIPTS)/gds.py
+
+# the worst setup and hold paths through each added cell, for the run record
+.PHONY: eco-cone-paths
+eco-cone-paths: eco-finish
+	$(OPENROAD) eco/cone_paths.tcl
+	@cat $(ECO_BUILD)/reports/e6_cone_paths.txt
+
+# the layout picture of the ECO region for the run record: the north-west part of the finished database
+.PHONY: eco-picture
+eco-picture: eco-finish
+	PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_RECORD=$(ECO_BUILD)/reports/e1_patch.txt \
+	  PICTURE=$(ECO_BUILD)/logic_eco.png PICTURE_BOX="0 112 160 172.8" PICTURE_WIDTH=1400 PICTURE_HEIGHT=540 klayout -zz -r eco/picture.py
 
 # a patch that names a cell the start database lacks must stop the stage
 eco-patch-fails: finish
