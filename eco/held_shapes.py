@@ -5,8 +5,8 @@ usage: held_shapes.py DEF TECH_LEF ROUTED_NETS GUIDES OUTPUT
 
 DEF is the patched database written as DEF. ROUTED_NETS lists the nets that the router may route, one a line.
 GUIDES holds their global-route guides as lines 'LAYER X1 Y1 X2 Y2' in database units. OUTPUT gets one line
-'LAYER X1 Y1 X2 Y2 NET' for each wire, via or patch of another net that touches a guide grown by MARGIN on its
-layer, or on the cut layer between two guide layers.
+'LAYER X1 Y1 X2 Y2 NET' for each wire, via or patch of another net, on any layer, that lies over a guide grown by
+MARGIN.
 """
 
 import re
@@ -82,23 +82,20 @@ def main():
         box = (x1 - MARGIN, y1 - MARGIN, x2 + MARGIN, y2 + MARGIN)
         for gx in range(box[0] // CELL, box[2] // CELL + 1):
             for gy in range(box[1] // CELL, box[3] // CELL + 1):
-                grid.setdefault((layer, gx, gy), []).append(box)
+                grid.setdefault((gx, gy), []).append(box)
         guides += 1
     if not guides:
         raise SystemExit('held_shapes.py: no guide in %s' % guides_path)
-    cut_between = {}
-    order = ['M1', 'V1', 'M2', 'V2', 'M3', 'V3', 'M4', 'V4', 'M5', 'V5', 'M6', 'V6', 'M7', 'V7', 'M8']
-    for index in range(1, len(order) - 1, 2):
-        cut_between[order[index]] = (order[index - 1], order[index + 1])
 
+    # a shape on any layer over a guide is held: the router lands vias between two guided layers on the one
+    # between them, which has no guide there (run r14's first database shorted such a landing on M3 to a held M3
+    # wire that this test, by the guide's own layer, had left out)
     def touches(layer, x1, y1, x2, y2):
-        layers = cut_between.get(layer, (layer,))
-        for guide_layer in layers:
-            for gx in range(x1 // CELL, x2 // CELL + 1):
-                for gy in range(y1 // CELL, y2 // CELL + 1):
-                    for box in grid.get((guide_layer, gx, gy), ()):
-                        if box[0] <= x2 and x1 <= box[2] and box[1] <= y2 and y1 <= box[3]:
-                            return True
+        for gx in range(x1 // CELL, x2 // CELL + 1):
+            for gy in range(y1 // CELL, y2 // CELL + 1):
+                for box in grid.get((gx, gy), ()):
+                    if box[0] <= x2 and x1 <= box[2] and box[1] <= y2 and y1 <= box[3]:
+                        return True
         return False
 
     lines = open(def_path).read().split('\n')
