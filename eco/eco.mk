@@ -75,8 +75,26 @@ eco-route: eco-patch
 	    done; \
 	    [ $$status -eq 0 ] && $(OPENROAD) eco/splice.tcl'
 
+# the spliced wires against the other nets' wires: the route session saw those only as obstructions, so a
+# missed shape can short without a router violation
+.PHONY: eco-shorts eco-shorts-fails
+eco-shorts: eco-route
+	@$(ECO_STAGE) e2_shorts $(ECO_BUILD)/reports/e2_shorts.txt \
+	  "$(LOADER) eco/spliced_def.tcl eco/spliced_shorts.py eco/held_shapes.py $(ECO_BUILD)/e2_routed.odb" \
+	  sh -c '$(OPENROAD) eco/spliced_def.tcl && \
+	    python3 eco/spliced_shorts.py $(ECO_BUILD)/e2_routed.def $(TECH_LEF) $(ECO_BUILD)/e2_routed_nets.txt \
+	      $(ECO_BUILD)/e2_guides.txt > $(ECO_BUILD)/reports/e2_shorts.partial; status=$$?; \
+	    rm -f $(ECO_BUILD)/e2_routed.def; cat $(ECO_BUILD)/reports/e2_shorts.partial; \
+	    [ $$status -eq 0 ] && mv $(ECO_BUILD)/reports/e2_shorts.partial $(ECO_BUILD)/reports/e2_shorts.txt'
+	@cat $(ECO_BUILD)/reports/e2_shorts.txt
+
+# two nets on one track must fail the check
+eco-shorts-fails:
+	$(call expect_failure,eco_spliced_short,python3 eco/spliced_shorts.py tests/cases/spliced_short/short.def $(TECH_LEF) \
+	  tests/cases/spliced_short/nets.txt tests/cases/spliced_short/guides.txt,FAIL spliced shorts: 1 shapes)
+
 # fill in the sites that the added cells left free
-eco-fill: eco-route
+eco-fill: eco-shorts
 	@SETTINGS="FILL_CELLS" $(ECO_STAGE) e3_fill $(ECO_BUILD)/e3_filled.odb "$(LOADER) eco/fill.tcl $(ECO_BUILD)/e2_routed.odb" \
 	  $(OPENROAD) eco/fill.tcl
 
@@ -151,7 +169,7 @@ eco-signoff-scripts: eco-gds
 eco-signoff-scripts-fail: eco-gds
 	@$(ECO_MAKE) -k clock-tree-fails vt-share-fails scan-shift-fails outline-fails power-sources-fails \
 	  views-check-fails check-pin-order-fails
-	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails
+	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails eco-shorts-fails
 
 # the ECO changes no pin, so its abstract and pin-order file equal release 1.0's but for the heading line
 eco-same-views: eco-release-files
