@@ -12,7 +12,7 @@ MARGIN.
 import re
 import sys
 
-MARGIN = 500
+MARGIN = 3000
 CELL = 5000
 
 
@@ -87,6 +87,9 @@ def main():
     if not guides:
         raise SystemExit('held_shapes.py: no guide in %s' % guides_path)
 
+    # the router leaves the guides by up to a gcell or so: in r14's second database eco_3_Y ended a via 510 nm
+    # beyond its nearest guide, end to end with a held M5 wire that the old margin of 500 nm had left out, which
+    # sign-off's routing check read as spacing and end-of-line violations; the margin is now 3 um
     # a shape on any layer over a guide is held: the router lands vias between two guided layers on the one
     # between them, which has no guide there (run r14's first database shorted such a landing on M3 to a held M3
     # wire that this test, by the guide's own layer, had left out)
