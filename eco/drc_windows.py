@@ -260,6 +260,9 @@ def main():
     parser.add_argument("record", metavar="PATCH_RECORD", type=Path)
     parser.add_argument("folders", metavar="DRC_FOLDER", type=Path, nargs="+")
     parser.add_argument("--require-all", action="store_true", help="exit 1 when a window of the ECO was never drawn")
+    parser.add_argument("--routed-nets", type=Path,
+                        help="the nets that the route stage routed (e2_routed_nets.txt), the held nets that it routed "
+                             "again among them, counted besides the record's nets to route")
     parser.add_argument("--missing-ok", action="store_true",
                         help="place added cells that the DEF lacks from the record, and list nets that it lacks or leaves "
                              "unrouted, instead of failing (trial runs on the start database)")
@@ -270,6 +273,13 @@ def main():
             if not path.is_file():
                 raise Unreadable(f"{path} is missing")
         cells, nets = read_record(options.record)
+        if options.routed_nets:
+            if not options.routed_nets.is_file():
+                raise Unreadable(f"{options.routed_nets} is missing")
+            extra = {unescape(name) for name in options.routed_nets.read_text().split()}
+            if not extra:
+                raise Unreadable(f"{options.routed_nets} lists no net")
+            nets |= extra
         if "FLOW_HOME" not in os.environ:
             raise Unreadable("FLOW_HOME is not set, so the cell LEFs cannot be found")
         sizes = read_sizes(Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef")

@@ -162,11 +162,18 @@ eco-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # the project's own checks on the ECO database, each also on its bad input
-eco-signoff-scripts: eco-gds
+# the ECO adds no flip-flop and keeps the clock tree and placement (its [frozen] check), so its scan chains are
+# release 1.0's, as the stitch stage listed them; the scan check shifts them through the ECO's final netlist
+.PHONY: eco-scan-chains
+eco-scan-chains: eco-gds
+	@mkdir -p $(ECO_BUILD)/reports
+	cp $(BUILD)/reports/scan_chains.txt $(ECO_BUILD)/reports/scan_chains.txt
+
+eco-signoff-scripts: eco-gds eco-scan-chains
 	@$(ECO_MAKE) -k clock-tree vt-share scan-shift outline power-sources model-match check-pin-order
 	XCHECK_DIR=$(ECO_BUILD)/xcheck scripts/xcheck.sh $$(ls $(ECO_SOURCES)/rtl/*.sv | grep -v ktls_pkg.sv)
 
-eco-signoff-scripts-fail: eco-gds
+eco-signoff-scripts-fail: eco-gds eco-scan-chains
 	@$(ECO_MAKE) -k clock-tree-fails vt-share-fails scan-shift-fails outline-fails power-sources-fails \
 	  views-check-fails check-pin-order-fails
 	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails eco-shorts-fails

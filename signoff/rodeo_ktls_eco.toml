@@ -16,6 +16,27 @@ start = "build/rodeo_ktls/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the logic ECO of release 1.1 adds its cells in filler sites and removes only the gates that its patch leaves dead"
 
+# what the changed cone needs (eco/cone.py, reports/e0_cone.txt): the discard flag's next state is 5 cells over
+# old nets and the time-out event's 4 (the old compare's last three gates copied with the state held at
+# PORT_RECEIVE, and the joining AO21); no old gate goes dead, and no start cell moves
+[[goal]]
+figure = "cells_added"
+max = 9
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the 21 nets that the patch touched (e1_patch.txt) and the 12 held nets that the route stage's second round
+# routed again under the first round's 8 violations
+[[goal]]
+figure = "nets_rerouted"
+max = 33
+
 # modes
 [[mode]]
 name = "func"
