@@ -232,7 +232,9 @@ def locate(path, grid, design):
         for window in ((column, row) for column in columns for row in rows):
             votes[window] = votes.get(window, 0) + count
     ranked = sorted(votes.items(), key=lambda item: -item[1])
-    if not ranked or ranked[0][1] < 0.99 * shapes or (len(ranked) > 1 and ranked[1][1] == ranked[0][1]):
+    # a window over a macro has few shapes of its own, and the copy of its nearest tap lies outside it: seed 5's
+    # window67 over an SRAM held 1,139 of its 1,171 shapes in one grid square, so 90% is asked, not all
+    if not ranked or ranked[0][1] < 0.9 * shapes or (len(ranked) > 1 and ranked[1][1] == ranked[0][1]):
         raise Unreadable(f"{path}: no single window holds its shapes")
     return ranked[0][0]
 

@@ -118,6 +118,20 @@ eco-gds: eco-finish
 	@SETTINGS="KIT_GDS GDS_ALLOW_EMPTY" BUILD=$(ECO_BUILD) $(STAGE) e7_gds $(ECO_BUILD)/6_final.gds \
 	  "$(FLOW_SCRIPTS)/gds.py $(ECO_BUILD)/6_final.def" klayout -zz -r $(FLOW_SCRIPTS)/gds.py
 
+# the drc windows that hold an added cell or a rerouted net, and which sign-off draws (folders of runs with
+# --only drc --seed N) checked them; ECO_DRC_DRAWS names the folders
+ECO_DRC_DRAWS ?= $(ECO_SIGNOFF_OUT)
+PYTHON_EXE ?= python3
+.PHONY: eco-drc-windows eco-drc-windows-fails
+eco-drc-windows:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) eco/drc_windows.py $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/e1_patch.txt \
+	  $(ECO_DRC_DRAWS) --routed-nets $(ECO_BUILD)/e2_routed_nets.txt
+
+# a patch record without its nets section must stop the count
+eco-drc-windows-fails:
+	$(call expect_failure,eco_drc_windows_no_nets,FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) eco/drc_windows.py \
+	  $(ECO_BUILD)/6_final.def tests/cases/eco_record_without_nets.txt $(ECO_DRC_DRAWS),no 'nets to route' section)
+
 # the worst setup and hold paths through each added cell, for the run record
 .PHONY: eco-cone-paths
 eco-cone-paths: eco-finish
@@ -176,7 +190,7 @@ eco-signoff-scripts: eco-gds eco-scan-chains
 eco-signoff-scripts-fail: eco-gds eco-scan-chains
 	@$(ECO_MAKE) -k clock-tree-fails vt-share-fails scan-shift-fails outline-fails power-sources-fails \
 	  views-check-fails check-pin-order-fails
-	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails eco-shorts-fails
+	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails eco-shorts-fails eco-drc-windows-fails
 
 # the ECO changes no pin, so its abstract and pin-order file equal release 1.0's but for the heading line
 eco-same-views: eco-release-files
