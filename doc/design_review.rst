@@ -177,6 +177,30 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
      - ``test=fetch``: a request held unaccepted at FETCH_TIMEOUT of 0, 1 and 4,096, in both phases to
        ``lite_clk``, with reads of ERROR_STATUS on the last sampled edge before the bit is due and the first one
        after it
+   * - E3
+     - The release target empties ``views/`` and writes release 1.1's views there, so the nine rebuilt rows of
+       release 1.0's configuration fail.
+     - Serious
+     - Release 1.1's views go in a folder of their own (``views-1.1/``, ``RELEASE_DIR`` of ``make eco-release``), with
+       rebuilt rows in the ECO configuration; ``views/`` stays as committed.
+     - Run r14: ``make eco-release`` wrote ``views-1.1/`` and left ``views/`` byte for byte as committed; the ECO
+       configuration's rebuilt check passed 9 of 9. Release 1.0's configuration on the same build has not run yet.
+   * - E4
+     - The start database had not been shown to rebuild, and synthesizing the patched RTL into release 1.0's build
+       folder changes the netlist that the floorplan stage hashes, so make would implement the block again.
+     - Serious
+     - A plain ``make signoff`` of the 1.0 sources from a clean clone first passes 1.0's rebuilt check; the ECO runs in
+       ``build/rodeo_ktls_eco``, which only reads the 1.0 database.
+     - Run r12 (``runs/rebuild.rst``): GDS, DEF and netlist equal r11's byte for byte, rebuilt 9 of 9. Run r14: every
+       ECO stage wrote only into the ECO folder, and no 1.0 stage ran again.
+   * - E5
+     - A drc draw checks 69 of the die's 342 windows, so drawing until the whole die is covered does not end, and
+       one draw misses most windows that the ECO touches.
+     - Minor
+     - Further draws with other seeds until every window that holds an added cell or a rerouted net is drawn; the
+       windows checked and those never drawn are recorded.
+     - Run r14 (``runs/logic_eco.rst``, ``eco/drc_windows.py``): 52 windows hold the ECO; the run's own draw and seeds 5 and 4 checked 23, with no
+       marker; 29 were never drawn.
    * - E6
      - A stale echo beat is taken at the edge that begins the cycle in which a request times out, and STALE_FETCH
        counts it twice. Release 1.0 counts 2 for each such response, whether the echo is the request's own or that

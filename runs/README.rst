@@ -167,9 +167,9 @@ Each run below decided something about the flow or the design, and its record gi
      - 0
      - 11,194
      - 88,538
-   * - `logic_eco <logic_eco.rst>`_
+   * - `logic_eco <logic_eco.rst>`_ (trial)
      - r13
-     - release 1.1's logic ECO on r11's database: patch, route, fill and extraction; timing stage crashed
+     - release 1.1's logic ECO on r11's database, a 65-cell cone: patch, route, fill and extraction; timing stage crashed
      - -0.066 before the timing stage
      - -4.8
      - +0.011 at FF
@@ -177,6 +177,16 @@ Each run below decided something about the flow or the design, and its record gi
      - 0 from the router of the touched nets
      - not measured
      - 88,597
+   * - `logic_eco <logic_eco.rst>`_
+     - r14
+     - release 1.1's logic ECO on r11's database by resubstitution (9 cells) to GDS; sign-off of the ECO level passed every check (29 in the recording run, rebuilt and faults in a run of their own)
+     - +0.014 (as release 1.0)
+     - 0.0
+     - +0.011 at FF
+     - 0
+     - 0 from the router of the touched nets; sign-off routing and drc passed
+     - 11,195
+     - 88,547
 
 Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 to r12 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,

@@ -1,122 +1,277 @@
 Logic ECO of release 1.1
 ========================
 
-Run r13 applied the fetch port fix of release 1.1 (``eco/rtl.patch``) to the routed database of release 1.0 by the
-ECO stages in ``eco/``. Its start is r11's finished database, whose DEF, GDS and netlist run r12 rebuilt byte for
-byte from a clean clone (``runs/rebuild.rst``), so it is the database that ``make signoff`` builds. The ECO's own
-folder, ``build/rodeo_ktls_eco``, only reads the 1.0 database and netlist, so no 1.0 stage ran again. The ECO stages
-were run by ``make -o finish -o synth eco-gds`` in the working copy, with ``build/rodeo_ktls`` a copy of r11's folder,
-and not yet by ``make signoff`` from a clean clone.
+Run r14 applied the fetch port fix of release 1.1 (``eco/rtl.patch``) to the routed database of release 1.0 by the
+ECO stages in ``eco/``. Its final database was built by the stages as committed at c71dcfe (the last commit that any
+ECO stage reads is the one before it, which widened the held wires' margin), and ``views-1.1/`` names c71dcfe and
+r14 in its headers. Its start is r11's finished database, whose DEF, GDS and netlist run r12 rebuilt byte for byte
+from a clean clone (``runs/rebuild.rst``), so it is the database that ``make signoff`` builds. The ECO's own folder,
+``build/rodeo_ktls_eco``, only reads the 1.0 database and netlist, so no 1.0 stage ran again. The stages ran by
+``make -o finish -o synth eco-gds`` in the working copy, with ``build/rodeo_ktls`` a hard-link copy of r11's folder;
+each stage ran whole, with no step by hand. The route stage ran three times, as the section on it tells, and the
+stages after it each time. Run r13, the first trial, is summed up at the end.
 
 .. image:: logic_eco.png
-   :width: 800
+   :width: 900
 
-The picture is the north-west part of the patched database (x 0 to 160 um, y 112 to 172.8 um) after the patch stage:
-cells grey, M2 to M4 faint, the 65 added cells red. The fetch port lies in the channel along the west edge and in
-the strip above the SRAMs on the north edge, where its compare and count logic sits.
+The picture is the north-west part of the finished ECO database (x 0 to 160 um, y 112 to 172.8 um, ``make
+eco-picture``): cells grey, M2 to M4 faint, the 9 added cells red. Four sit beside the discard flag and the
+time-out event register on the west edge (x 13 to 18 um), one beside ``response_last`` below them, one beside the
+driver of the fetch port's reset branch (x 130 um), and three beside the time-out compare's last gates on the north
+edge (x 153 um).
 
 Changed cone
 ------------
 
 The patched RTL went through the same synthesis script and settings (``make eco-synth``). ABC maps each module as a
-whole, so the patched fetch port came out with other gates and net names than release 1.0's, and the netlists of
-three unchanged modules differed in names or in the order of equal gates. ``eco/cone.py`` therefore matches nets by
-function: every register, macro and port bit is a shared variable, 4,096 random patterns propose equal nets (a
-quarter of them with the same value on equal bit indices, so that word compares come out equal), and z3 proves each
-pair. An input of a register, macro or submodule whose function differs is a changed endpoint::
+whole, so the patched fetch port came out with other gates and net names than release 1.0's. ``eco/cone.py`` matches
+nets by function: every register, macro and port bit is a shared variable, 4,096 random patterns propose equal nets,
+and z3 proves each pair. An input of a register, macro or submodule whose function differs is a changed endpoint.
+Each changed endpoint's new function is then built from nets that the 1.0 netlist already has (resubstitution): a
+greedy choice among the old function's own net, the nets two gates before it, the named nets, the register outputs
+and the cofactors of the old function on its state vector, joined by one cell or by a few that Yosys and ABC map
+from a sum of products, and z3 proves the result equal to the new netlist's endpoint::
 
     module ktls_fetch_port$rodeo_ktls.u_fetch_port: 879 endpoints, 2 changed (877 proved unchanged by z3)
       changed endpoint u_fetch_port/discard$_SDFFE_PP0P_/D
+        resubstituted over old _0671_, old _0915_, old _0000_, old _1396_, old reset, old _0002_
       changed endpoint u_fetch_port/timeout_event$_DFF_P_/D
+        resubstituted over old expired, old fetch_req_valid, cofactor state[0]=0 state[1]=0 state[2]=1
     module ktls_record_walker$rodeo_ktls.u_tracker.u_walker: 403 endpoints, 0 changed (403 proved unchanged by z3)
     module ktls_round_stage$rodeo_ktls.u_ring.g_stage[1].u_round_stage: 696 endpoints, 0 changed (696 proved unchanged by z3)
     module rodeo_ktls: 6696 endpoints, 0 changed (6696 proved unchanged by z3)
-    cells added 65, cells removed 6
+    cells added 9, cells removed 0
 
-The cone is the new netlist's gates in the fan-in of the two changed endpoints, cut at every net that the old netlist
-also has (or has inverted, at the cost of an inverter). It lies in the fetch port, as ``eco/cone_scope.sh`` checks:
-19 OR4x1, 13 INVx1 (9 of them inverters of old nets), 4 OR5x1, 3 NOR2x1, 3 AO21x1, 2 each of OAI22x1, NAND2x1,
-AOI22x1, AO222x2, AO211x2 and AND3x1, and one each of OR3x1, OR2x2, OA21x2, OA211x2, NAND3x1, BUFx2, AOI221x1,
-AO22x1, AO221x1, AND4x1 and AND2x2. Most of it is the time-out compare (``elapsed >= timeout``) and the echo compare,
-which ABC built from other partial terms in the new netlist, so the cone reads the 16 ``fetch_timeout`` bits from
-the register block again. Six old gates of the discard flag's next state drive nothing afterwards and are removed
-(``_2652_`` to ``_2657_``). A resubstitution of the two changed functions onto nets of the old netlist would need far
-fewer cells (the time-out event alone is one AO21 of the old time-out term, ``fetch_req_valid`` and the compare); it
-was not tried.
+The discard flag's next state is the old one (``_0671_``) or-ed with the time-out's own set for a response in
+progress, five cells over the old flag's next state, the buffered time-out term (``_0915_``, the net of ``_1980_``
+in the database), ``response_last``, the discard flag, the old AND3 ``_1396_`` and ``reset``. The time-out event is
+the old ``expired`` or ``fetch_req_valid`` and the compare; the compare is not a net of the 1.0 netlist, since ABC
+merged the state decode into its last gates, so the cone copies those three gates (``_1979_`` AO221 to an AO21,
+``_1980_`` OR2 and ``_2031_`` INV; the buffer between them is a wire) with the state register's outputs held at
+PORT_RECEIVE, which leaves the compare alone, and one AO21 joins them. No old gate goes dead. The cells:
 
-The cone touches 184 nets: the 65 outputs of the added cells and 119 nets of the start database that gain or lose a
-pin.
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - Inputs
+   * - ``eco_1``
+     - INVx1
+     - ``_1396_`` (``_2653_``)
+   * - ``eco_2``
+     - OAI21x1
+     - discard QN, ``_0914_`` (``_1980_``), ``eco_1``
+   * - ``eco_3``
+     - INVx4 (x1 in the patch)
+     - ``reset`` (the branch of ``_1780_``)
+   * - ``eco_4``
+     - OA21x2
+     - ``eco_1``, ``response_last`` QN, ``eco_3``
+   * - ``eco_5``
+     - AO21x1
+     - ``eco_2``, ``eco_4``, old next state ``_0671_`` (``_2657_``); drives ``discard``'s D
+   * - ``eco_6``
+     - AO21x1
+     - ``_0887_`` (``_1953_``), ``_0903_`` (``_1969_``), ``_0912_`` (``_1978_``)
+   * - ``eco_7``
+     - OR2x2
+     - ``eco_6``, ``_0901_`` (``_1967_``)
+   * - ``eco_8``
+     - INVx4 (x1 in the patch)
+     - ``eco_7``
+   * - ``eco_9``
+     - AO21x1
+     - ``fetch_req_valid`` (``_1599_``), ``eco_8``, ``expired`` (``_2031_``); drives ``timeout_event``'s D
+
+The first trial of this cone (with the old placement rule) left ``eco_3`` and ``eco_8`` driving 127 and 136 um of
+new wire at x1 and broke the slew limit (437 ps against 320 at SS). ``apply.tcl`` now estimates each added cell's
+output span from the places its neighbours give and takes a stronger twin in proportion above 40 um
+(``ECO_LONG_NET_UM``): both became INVx4, and the finished database has no slew, capacitance or fanout violation.
 
 Patch and placement
 -------------------
 
-``eco/apply.tcl`` reads the start database and the patch that ``cone.py`` wrote, fails on any cell, pin or net that
-the database lacks (``tests/cases/eco_missing_cell.tcl``), removes the dead gates, and places each added cell in the
-run of filler sites nearest the drivers of its inputs and the loads of its output. Only 243 fillers make way; no cell
-of the start database moves. The incremental global route then plans the 184 nets.
+``eco/apply.tcl`` reads the start database and the patch, fails on any cell, pin or net that the database lacks
+(``tests/cases/eco_missing_cell.tcl``), and places each added cell in the run of filler sites nearest the cells of
+the start database on its nets, so that the long wires are those between added cells and the old nets, some on
+critical paths, get short branches. 28 fillers made way; no cell of the start database moved. The patch touched 21
+nets: the 9 outputs of the added cells and 12 nets of the start database that gained a pin or, for the two
+endpoints, lost one. The incremental global route then planned them.
 
 Detailed route
 --------------
 
-A plain ``detailed_route`` of the patched database rerouted the whole block on a trial of the same patch: iteration 0
-ended with 802 violations and 766,959 um of wire against the start's 763,832, in 28 GB, so it was stopped. With every
-other net marked special the router took 4 GB and two minutes, but it neither saw nor kept their wires: the database
-it wrote had lost every held net's routing. The route stage therefore routes the patched nets in a scratch session
-and keeps only their wires. There the other nets' wires near the patched nets' guides become obstructions
-(``eco/held_shapes.py``, from the patched database's DEF: 95,040 shapes of 3.78 million), the other nets are marked
-special and lose their guides, and the access points of release 1.0's router are cleared, since the router crashed
-writing its own over them. ``eco/splice.tcl`` then writes the routed wires, op by op, into the patched database,
-whose other wires stay as they were. A round that ends with violations names the held nets under them, and the next
-round routes those again too.
+A plain ``detailed_route`` reroutes the whole block of a routed database (r13's trial: 802 violations in its first
+iteration, 28 GB), so the route stage routes the touched nets in a scratch session around the other nets' wires as
+obstructions, keeps only their wires and splices them into the patched database (``eco/route.tcl``,
+``held_shapes.py``, ``def_routes.py``, ``splice.tcl``). A round that ends with violations names the held nets under
+them, and the next round routes those again too. The route stage ran three times in r14, each time from start to end
+in one go, because sign-off found faults in the first two results that the router's own check could not see:
 
-The first round routed the 184 nets around 95,040 obstructions and ended after its 12 passes with 9 violations on M2
-(Lef58EolKeepOut, metal spacing and one short), most of them against obstructions next to the pins of added cells::
+.. list-table::
+   :header-rows: 1
 
-    violation type: Short
-      srcs: obstruction:  obstruction:  obstruction:  net:u_fetch_port/eco_29_Y
+   * - Database
+     - Held wires as obstructions
+     - Route stage
+     - What sign-off found
+   * - first
+     - shapes over a guide on the guide's own layer or the cut between two guide layers, 500 nm around the guides
+     - 21 nets around 21,894 obstructions, 8 violations; then 33 nets (12 held nets again) around 31,598, none
+     - lvs: 6 shorts in the GDS, among them ``u_fetch_port/eco_1_Y`` to ``u_ghash/u_multiply/net12349``; every
+       other check that ran passed
+   * - second
+     - shapes on any layer over a guide, 500 nm around the guides
+     - 21 nets around 78,531 obstructions, 8 violations; then 33 nets around 120,522, none
+     - routing: one spot of M5 spacing, end-of-line and V5 cut-spacing violations between ``u_fetch_port/eco_3_Y``
+       and ``u_tracker/_06330_`` at 106.764 126.512 um; the 28 other checks passed
+   * - third
+     - shapes on any layer up to 3 um around the guides
+     - 21 nets around 241,123 obstructions, 8 violations; then 33 nets (the same 12 held nets again) around
+       357,383, none; ``e2_shorts`` passed (2,681 shapes against 357,383)
+     - nothing: every check passed (below)
 
-The held nets under them were 18 (5 in the fetch port, 10 in the GHASH multiplier, one in the register block and two
-buffer nets). The second round routed those 18 again with the 184, around 124,291 obstructions, and ended with no
-violation (21, 4, then 0 after its passes). The splice wrote the wires of all 202 nets into the patched database::
+In the first database the router had landed ``eco_1_Y``'s via stack from M2 to M4 on M3 at x 6.453 um, where the net
+had guides on M2 and M4 only, on a held M3 wire of ``net12349`` that ``held_shapes.py`` had left out, since it took a
+shape only on its guide's layer. In the second, the router had ended a via of ``eco_3_Y`` 510 nm beyond its nearest
+guide, end to end on one M5 track with a held wire just outside the 500 nm margin. The router's own check reads the
+obstructions as blockages, not as another net's metal, so it showed neither. ``eco/spliced_shorts.py`` (stage
+``e2_shorts``) now compares the spliced wires with the other nets' wires and fails on a short; it names 75 touching
+shapes on the first database and passes the later ones, but it does not check spacing.
 
-    detailed route: 202 nets routed (18 of them neighbours) around 124291 obstructions, 0 violations left, 0 nets unrouted
-    spliced the wires of 202 nets, 18 of them neighbours routed again
-
-The first round ran to its end in the stage, which then stopped on a fault of its first wire export (a decoder
-call that Tcl cannot make), since replaced by the DEF. The second round was started by hand from the neighbour list
-that the first round's violation report gives, with the same script, because the stage would have repeated the
-18-minute first round, and the later stages were run by ``make -o eco-route``. The stage as committed has not run its
-rounds from start to end in one go. Fill then placed 52 filler cells in the gaps that the added cells left.
+Fill then placed one filler in the gap that the added cells left.
 
 Timing
 ------
 
-The extracted timing of the patched, routed and filled database, before any timing repair::
+The ECO's report (``reports/e5_timing.txt``; the timing stage swaps threshold voltages only on paths through the
+added cells and their neighbours that fall under its 12 ps margin)::
 
-    65 added cells, 242 neighbours
-    before: setup -65.91 ps at SS (tns -4816.52), hold 11.24 ps at FF (tns 0.00)
+    9 added cells, 42 neighbours
+    before: setup 13.87 ps at SS (tns 0.00), hold 11.24 ps at FF (tns 0.00)
+    paths through the added cells and their neighbours before: setup 63.60 ps at SS, hold 21.02 ps at FF
+    0 cells to SLVT
+    after: setup 13.87 ps at SS (tns 0.00), hold 11.24 ps at FF (tns 0.00)
 
-Release 1.0 signed off at +13.9 ps. The worst paths run from FETCH_TIMEOUT's register in the register block through
-the old time-out compare of the fetch port to the gap data registers, and the delay is lost where the added cells
-load old gates of that compare::
+Release 1.0 signed off at +13.87 ps of setup at SS and +11.24 ps of hold at FF; the ECO database reads the same
+figures after extraction, before and after its timing stage, and the final stage's report (``6_final.txt``) gives
+them again with no slew, capacitance or fanout violation. The worst paths through each added cell's output
+(``make eco-cone-paths``, ``reports/e6_cone_paths.txt``; third database)::
 
-     2   13.4  219.5  127.3  700.5 ^ u_fetch_port/_1961_/Y (AND3x1_ASAP7_75t_R)
-     ...
-                             -65.9   slack (VIOLATED)
+    u_fetch_port/eco_1/Y     INVx1_ASAP7_75t_R      setup SS slack   205.02 ps  u_regs/fetch_timeout[15]$_SDFFE_PP0P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_1/Y     INVx1_ASAP7_75t_R      hold  FF slack    94.09 ps  u_fetch_port/discard$_SDFFE_PP0P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_2/Y     OAI21x1_ASAP7_75t_R    setup SS slack   246.93 ps  u_regs/fetch_timeout[15]$_SDFFE_PP0P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_2/Y     OAI21x1_ASAP7_75t_R    hold  FF slack    50.33 ps  u_fetch_port/discard$_SDFFE_PP0P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_3/Y     INVx4_ASAP7_75t_R      setup SS slack   471.67 ps  u_reset_sync.reset_n_out$_DFF_P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_3/Y     INVx4_ASAP7_75t_R      hold  FF slack   180.00 ps  u_reset_sync.reset_n_out$_DFF_P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_4/Y     OA21x2_ASAP7_75t_R     setup SS slack   205.02 ps  u_regs/fetch_timeout[15]$_SDFFE_PP0P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_4/Y     OA21x2_ASAP7_75t_R     hold  FF slack    66.10 ps  u_fetch_port/response_last$_DFFE_PN_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_5/Y     AO21x1_ASAP7_75t_R     setup SS slack   205.02 ps  u_regs/fetch_timeout[15]$_SDFFE_PP0P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_5/Y     AO21x1_ASAP7_75t_R     hold  FF slack    50.33 ps  u_fetch_port/discard$_SDFFE_PP0P_/QN -> u_fetch_port/discard$_SDFFE_PP0P_/D
+    u_fetch_port/eco_6/Y     AO21x1_ASAP7_75t_R     setup SS slack   437.42 ps  u_regs/fetch_timeout[15]$_SDFFE_PP0P_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
+    u_fetch_port/eco_6/Y     AO21x1_ASAP7_75t_R     hold  FF slack   126.03 ps  u_fetch_port/elapsed[15]$_SDFFE_PP0P_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
+    u_fetch_port/eco_7/Y     OR2x2_ASAP7_75t_R      setup SS slack   401.07 ps  u_regs/fetch_timeout[11]$_SDFFE_PP0P_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
+    u_fetch_port/eco_7/Y     OR2x2_ASAP7_75t_R      hold  FF slack   126.03 ps  u_fetch_port/elapsed[15]$_SDFFE_PP0P_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
+    u_fetch_port/eco_8/Y     INVx4_ASAP7_75t_R      setup SS slack   401.07 ps  u_regs/fetch_timeout[11]$_SDFFE_PP0P_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
+    u_fetch_port/eco_8/Y     INVx4_ASAP7_75t_R      hold  FF slack   126.03 ps  u_fetch_port/elapsed[15]$_SDFFE_PP0P_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
+    u_fetch_port/eco_9/Y     AO21x1_ASAP7_75t_R     setup SS slack   392.64 ps  u_regs/fetch_timeout[11]$_SDFFE_PP0P_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
+    u_fetch_port/eco_9/Y     AO21x1_ASAP7_75t_R     hold  FF slack    45.73 ps  u_fetch_port/state[2]$_SDFF_PP0_/QN -> u_fetch_port/timeout_event$_DFF_P_/D
 
-``_1961_`` now also drives ``eco_4``, and ``_1953_`` drives ``eco_5``, each through a rerouted wire, so an AND3x1
-that drove two loads before reaches 219.5 ps of slew. The cone's cut points are chosen by function alone, and the
-timing stage only swaps threshold voltages. A cut that prefers old nets off the critical compare, a buffer that
-isolates the added loads, or a larger driver for the tapped gates (which needs a placement and route of that cell)
-would each address it; none was tried. The timing stage then stopped with a segmentation fault in OpenROAD while it
-searched the paths through the added cells' outputs (``find_timing_paths -through``), so it saved no database, and
-the final, GDS and sign-off stages did not run.
+Stage times of the third database on the machine beside other jobs: cone 1.5 minutes and patch 57 s (kept from the
+first), route 24.7 minutes (two rounds of 12 passes at 4 threads and the splice), shorts 53 s, fill 27 s,
+extraction 76 s, timing 194 s, final 268 s, GDS 27 s.
+
+Sign-off of the ECO level
+-------------------------
+
+Sign-off of the third database, in the working copy, with the ECO configuration and its locked limits::
+
+    signoff run signoff/rodeo_ktls_eco.toml -j 7 --out build/signoff/eco_r14c --record --only <all but rebuilt,faults>
+    PASS  frozen       5 of 5 items passed, 412 s
+    PASS  equiv        6 of 6 items passed, 532 s
+    PASS  lvs          7 of 7 items passed, 624 s
+    PASS  slack        36 of 36 items passed, 704 s
+    PASS  rtl          7 of 7 items passed, 1625 s
+    PASS  gatesim      22 of 22 items passed, 1865 s
+    PASS  routing      6 of 6 items passed, 2134 s
+    PASS  drc          3 of 3 items passed, 2316 s
+    PASS  mutants      2 of 2 items passed, 2424 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=11195 ... power_mw=66.072 period_ns=1 setup_slack_ns=0.013869 hold_slack_ns=0.011235 ...
+    SIGNOFF PARTIAL rodeo_ktls_eco (not signed off): 29 passed; not applicable: antenna, levels, record; not run: rebuilt, faults
+
+The frozen check's figures: cells added 9, removed 0, resized 0, moved 0, nets rerouted 33, each within its goal.
+The 28 fillers that made way are not cells of the frozen placement. After ``make eco-release RELEASE_RUN=r14`` wrote
+``views-1.1/`` (commit c71dcfe in the headers), ``--only rebuilt,faults`` passed 9 of 9 and 3 of 3. A whole run in one
+go (``--out build/signoff/eco_r14c_full``, 5 threads, beside the drc draws) was still running when this record was
+committed, with 17 checks passed and none failed so far; its verdict is not recorded here.
+
+The project's own checks on the ECO database (``make eco-signoff-scripts eco-same-views eco-signoff-scripts-fail``,
+with ``-o finish -o synth`` since ``build/rodeo_ktls`` is a copy of r11's folder):
+
+- clock tree: latest sink and skew 312.8 and 58.0 ps at SS, 248.7 and 53.4 at TT, 213.3 and 57.0 at FF over 6,641
+  sinks, as release 1.0;
+- SLVT share 3.0% of 88,547 cells; scan shift through all 8 chains (release 1.0's chain list, since the ECO adds no
+  flip-flop); four-state reset (``XCHECK PASS: every control output known in 406 clk cycles``); outline; feed
+  points (119 a rail); model match, 1,004 arcs at SS, TT and FF; pin order;
+- the ECO's own: cone scope, spliced shorts, and the LEF and pin-order file equal to release 1.0's below the heading.
+
+Each failed on its bad input (clock tree, SLVT share, scan shift, outline, feed points, stale views and model match,
+pin order, moved pin in the views, missing cell in the patch, two nets on one track).
+
+drc draws
+---------
+
+``make eco-drc-windows`` counts the windows of the deck's grid (19 x 18 of 9.891 x 9.600 um) that hold an added
+cell or a wire of a rerouted net (the 21 nets of the patch and the 12 held nets routed again): 52, along the west
+edge, the north edge and the column of the reset branch. Each sign-off draw checks 69 of the 342 windows. The run's
+own draw (default seed) checked 9 of the 52. To choose further seeds, runs of ``--only drc`` with seeds 2 to 6 were
+started and stopped once they had cut their 69 window files, before the deck ran, and the ECO windows among them read
+from those files (seed 2: 3 new, 3: 1, 4: 6, 5: 8, 6: none). Seeds 5 and 4 then ran in full, each with its own
+``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Folder
+     - ECO windows drawn (new)
+     - drc
+   * - default seed, the recording run
+     - ``build/signoff/eco_r14c``
+     - 9 (9)
+     - PASS, 3 of 3 items, no marker outside the rules that stock blocks break
+   * - seed 5
+     - ``build/signoff/eco_r14c_drc_seed5``
+     - 9 (8)
+     - PASS, 3 of 3, 737 s at 10 threads
+   * - seed 4
+     - ``build/signoff/eco_r14c_drc_seed4``
+     - 8 (6)
+     - PASS, 3 of 3, 832 s at 10 threads
+
+Never drawn: (0,4) (0,5) (0,8) (0,11) (10,12) (1,13) to (10,13), (4,15) (4,16) (1,17) to (12,17) (column, row), 29 windows. Each further draw adds a few of them, so covering all 52 needs about ten more draws of 20
+to 40 minutes each; they were not run in this session.
 
 What was not run
 ----------------
 
-The ECO's own sign-off (frozen, equiv, rtl, bench and gatesim on the final netlist, timing, drc, lvs), its views in
-``views-1.1/`` with their rebuilt check, the LEF and pin-order comparison with release 1.0 on real views, the further
-drc draws over the 28 windows that the ECO touches, the project's own checks on the ECO database, and a
-``make signoff`` of both levels from a clean clone.
+``make signoff`` of both levels from a clean clone, the ECO configuration's ``--release`` run on that build, and
+release 1.0's configuration on the same build. In r14 the ECO stages ran in the working copy on a hard-link copy of
+r11's folder; a sub-make of the bad-input checks without ``-o finish`` there started release 1.0's synthesis and
+global route again, because r11's stamps predate commits that those stages read, and was stopped within a minute; the
+synthesized netlist it wrote equals r11's and r12's byte for byte, and no database that the ECO reads was touched.
 
+Earlier trial: run r13
+----------------------
+
+Run r13 ran the first version of these stages on the same start. ``cone.py`` then copied the new netlist's gates in
+the fan-in of the two changed endpoints, cut only at nets that the old netlist also has: 65 cells (mostly a second
+time-out compare that ABC had built from other partial terms) and 6 removed, 184 nets touched. Its route stage needed
+a second round of 18 held nets, started by hand, and the extracted timing read -65.91 ps of setup at SS (TNS
+-4,816 ps), because the added cells loaded gates of the critical time-out compare over rerouted wires (an AND3x1
+reached 219.5 ps of slew). Its timing stage then crashed in OpenROAD: it kept the paths of several
+``find_timing_paths`` calls, which OpenSTA frees at the next call. r14 fixed the three causes: the resubstitution
+(9 cells, no old gate loaded far away), the placement rule, and the timing stage's path handling.
