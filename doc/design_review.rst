@@ -199,8 +199,8 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
      - Minor
      - Further draws with other seeds until every window that holds an added cell or a rerouted net is drawn; the
        windows checked and those never drawn are recorded.
-     - Run r14 (``runs/logic_eco.rst``, ``eco/drc_windows.py``): 52 windows hold the ECO; the run's own draw and seeds 5 and 4 checked 23, with no
-       marker; 29 were never drawn.
+     - Run r14 (``runs/logic_eco.rst``, ``eco/drc_windows.py``): 52 windows hold the ECO; the run's own draw and seeds 5, 4, 7 and 8 checked 28, with no
+       marker; 24 were never drawn.
    * - E6
      - A stale echo beat is taken at the edge that begins the cycle in which a request times out, and STALE_FETCH
        counts it twice. Release 1.0 counts 2 for each such response, whether the echo is the request's own or that

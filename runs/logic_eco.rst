@@ -230,7 +230,7 @@ edge, the north edge and the column of the reset branch. Each sign-off draw chec
 own draw (default seed) checked 9 of the 52. To choose further seeds, runs of ``--only drc`` with seeds 2 to 6 were
 started and stopped once they had cut their 69 window files, before the deck ran, and the ECO windows among them read
 from those files (seed 2: 3 new, 3: 1, 4: 6, 5: 8, 6: none). Seeds 5 and 4 then ran in full, each with its own
-``--out``:
+``--out``, and after them seeds 7 and 8, not probed:
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,17 @@ from those files (seed 2: 3 new, 3: 1, 4: 6, 5: 8, 6: none). Seeds 5 and 4 then 
      - ``build/signoff/eco_r14c_drc_seed4``
      - 8 (6)
      - PASS, 3 of 3, 832 s at 10 threads
+   * - seed 7
+     - ``build/signoff/eco_r14c_drc_seed7``
+     - 11 (4)
+     - PASS, 3 of 3, 1,450 s at 5 threads
+   * - seed 8
+     - ``build/signoff/eco_r14c_drc_seed8``
+     - 7 (1)
+     - PASS, 3 of 3, 1,421 s at 5 threads
 
-Never drawn: (0,4) (0,5) (0,8) (0,11) (10,12) (1,13) to (10,13), (4,15) (4,16) (1,17) to (12,17) (column, row), 29 windows. Each further draw adds a few of them, so covering all 52 needs about ten more draws of 20
+Never drawn: (0,5) (0,8) (1,13) to (3,13), (5,13) to (10,13), (4,15) (4,16) (2,17) to (12,17) (column, row), 24
+windows. Each further draw adds a few of them, so covering all 52 needs about eight more draws of 20
 to 40 minutes each; they were not run in this session.
 
 What was not run

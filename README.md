@@ -185,9 +185,9 @@ slew at every clock pin.
   build, have not run: about six hours in one go, more than was left in the session of r14. r14 ran the ECO's stages
   by make in the working copy on a copy of r11's folder.
 - The drc draws that release 1.1 needs: of the 52 windows that hold an added cell or a rerouted net of r14's database (`make eco-drc-windows`), the
-  sign-off run's own draw and further draws with seeds 5 and 4 checked 23; 29 were never drawn. The
-  seeds were chosen by their draws, which trial runs of seeds 2 to 6 showed in the window files that they cut before
-  they were stopped (the deck did not run in them, so they are no drc result). Covering the rest needs about ten more
+  sign-off run's own draw and further draws with seeds 5, 4, 7 and 8 checked 28; 24 were never drawn.
+  Seeds 5 and 4 were chosen by their draws, which trial runs of seeds 2 to 6 showed in the window files that they cut before
+  they were stopped (the deck did not run in them, so they are no drc result). Covering the rest needs about eight more
   draws of 20 to 40 minutes each.
 - The ECO route stage holds the other nets' wires as obstructions, which the router treats as blockages and not as
   other nets' metal: its own result showed no violation where sign-off's routing check later read a spacing and
