@@ -205,8 +205,11 @@ Sign-off of the third database, in the working copy, with the ECO configuration 
 The frozen check's figures: cells added 9, removed 0, resized 0, moved 0, nets rerouted 33, each within its goal.
 The 28 fillers that made way are not cells of the frozen placement. After ``make eco-release RELEASE_RUN=r14`` wrote
 ``views-1.1/`` (commit c71dcfe in the headers), ``--only rebuilt,faults`` passed 9 of 9 and 3 of 3. A whole run in one
-go (``--out build/signoff/eco_r14c_full``, 5 threads, beside the drc draws) was still running when this record was
-committed, with 17 checks passed and none failed so far; its verdict is not recorded here.
+go afterwards (``--out build/signoff/eco_r14c_full``, 5 threads, beside the drc draws, 63 minutes)::
+
+    PASS  faults       3 of 3 items passed, 345 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rodeo_ktls_eco: 32 passed; not applicable: antenna, levels
 
 The project's own checks on the ECO database (``make eco-signoff-scripts eco-same-views eco-signoff-scripts-fail``,
 with ``-o finish -o synth`` since ``build/rodeo_ktls`` is a copy of r11's folder):

@@ -106,7 +106,7 @@ ran (antenna and levels not applicable, the record written to `runs/signoff.csv`
 clock tree and placement kept; cells added 9, removed 0, resized 0, moved 0, nets rerouted 33), goals 8 of 8, equiv
 and rtl on the final netlist, bench, gatesim, coverage and mutants on the patched sources, lvs, routing, drc on its
 draw, and timing: setup +13.87 ps at SS and hold +11.24 ps at FF, release 1.0's figures. After `make eco-release`
-wrote `views-1.1/`, a run of rebuilt and faults passed both (9 of 9 and 3 of 3). A whole run in one go (`build/signoff/eco_r14c_full`, 5 threads) was still running when this was committed, with 17 checks passed so far; its verdict is not recorded here. The project's own checks
+wrote `views-1.1/`, a run of rebuilt and faults passed both (9 of 9 and 3 of 3). A whole run in one go afterwards (`signoff run signoff/rodeo_ktls_eco.toml`, `build/signoff/eco_r14c_full`, 5 threads) ended in SIGNOFF PASS with 32 checks passed, record 18 of 18 against the recorded figures (antenna and levels not applicable); that is the working copy's build, not the clean-clone one that release 1.1 needs. The project's own checks
 on the ECO database passed, and each failed on its bad input: clock tree (latest sink and skew 312.8 and 58.0 ps at
 SS, 248.7 and 53.4 at TT, 213.3 and 57.0 at FF), SLVT share 3.0%, scan shift through all 8 chains, four-state reset,
 outline, feed points, model match (1,004 arcs at each corner), pin order, the cone's scope, the spliced wires'
