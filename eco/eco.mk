@@ -124,8 +124,25 @@ ECO_DRC_DRAWS ?= $(ECO_SIGNOFF_OUT)
 PYTHON_EXE ?= python3
 .PHONY: eco-drc-windows eco-drc-windows-fails
 eco-drc-windows:
+	@mkdir -p $(ECO_BUILD)/reports
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) eco/drc_windows.py $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/e1_patch.txt \
-	  $(ECO_DRC_DRAWS) --routed-nets $(ECO_BUILD)/e2_routed_nets.txt
+	  $(ECO_DRC_DRAWS) --routed-nets $(ECO_BUILD)/e2_routed_nets.txt > $(ECO_BUILD)/reports/drc_windows.txt; \
+	  status=$$?; cat $(ECO_BUILD)/reports/drc_windows.txt; exit $$status
+
+# sign-off's draws seldom reach the windows over the SRAM macros, so the flow's DRC deck runs on each window that no
+# draw checked, cut from the ECO's GDS and from release 1.0's, and any marker that only the ECO's cut has fails
+# (eco/window_drc.py); the bad input plants an M5 sliver in a window over the macros
+ECO_WINDOW_DRC_JOBS ?= 4
+ECO_PLANT_WINDOW = 4,15
+.PHONY: eco-window-drc eco-window-drc-fails
+eco-window-drc: eco-drc-windows
+	$(PYTHON_EXE) eco/window_drc.py $(ECO_BUILD)/6_final.gds $(BUILD)/6_final.gds $(ECO_BUILD)/reports/drc_windows.txt \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --out $(ECO_BUILD)/window_drc --jobs $(ECO_WINDOW_DRC_JOBS)
+
+eco-window-drc-fails: eco-drc-windows
+	$(call expect_failure,eco_window_drc_plant,$(PYTHON_EXE) eco/window_drc.py $(ECO_BUILD)/6_final.gds \
+	  $(BUILD)/6_final.gds $(ECO_BUILD)/reports/drc_windows.txt --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	  --out $(ECO_BUILD)/window_drc_plant --window $(ECO_PLANT_WINDOW) --plant tests/cases/window_drc_plant.txt,WINDOW DRC FAIL)
 
 # a patch record without its nets section must stop the count
 eco-drc-windows-fails:
@@ -186,11 +203,13 @@ eco-scan-chains: eco-gds
 eco-signoff-scripts: eco-gds eco-scan-chains
 	@$(ECO_MAKE) -k clock-tree vt-share scan-shift outline power-sources model-match check-pin-order
 	XCHECK_DIR=$(ECO_BUILD)/xcheck scripts/xcheck.sh $$(ls $(ECO_SOURCES)/rtl/*.sv | grep -v ktls_pkg.sv)
+	@$(MAKE) --no-print-directory eco-window-drc
 
 eco-signoff-scripts-fail: eco-gds eco-scan-chains
 	@$(ECO_MAKE) -k clock-tree-fails vt-share-fails scan-shift-fails outline-fails power-sources-fails \
 	  views-check-fails check-pin-order-fails
-	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails eco-shorts-fails eco-drc-windows-fails
+	@$(MAKE) --no-print-directory eco-patch-fails eco-same-views-fails eco-shorts-fails eco-drc-windows-fails \
+	  eco-window-drc-fails
 
 # the ECO changes no pin, so its abstract and pin-order file equal release 1.0's but for the heading line
 eco-same-views: eco-release-files

@@ -257,13 +257,16 @@ cone against the placed stages' synthesized netlist (with the cone's scope check
 |---|---|
 | `make place` | Synthesis and the stages through placement, into `build/rodeo_ktls` |
 | `make gds` | The clock tree, global and detailed routing, the ECO, fill and extraction, and the GDS |
-| `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input, then the same for release 1.1's ECO (`make eco-signoff`), which stops at its timing stage; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input, then the same for release 1.1's ECO (`make eco-signoff`: its stages, `signoff run signoff/rodeo_ktls_eco.toml`, its views and its own checks); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` runs both configurations with the release bars |
 | `make views` | The hand-off views in `build/rodeo_ktls/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin-order file |
 | `make model-match` | Each Liberty model against the flat routed macro at its corner |
 | `make check-pin-order` | The pin-order file, the abstract and the database against each other, and every east stream pin against its west partner |
 | `make release RELEASE_RUN=NAME` | The hand-off views of the routed database into `views/`, each text file headed by its generator, commit and run |
 | `make eco-sources`, `make eco-bench` | The patched copy of the sources for release 1.1, and its testbench |
 | `make eco-cone`, `make eco-gds` | Release 1.1's changed cone, and its ECO stages on the routed 1.0 database into `build/rodeo_ktls_eco` |
+| `make eco-release RELEASE_RUN=NAME` | Release 1.1's hand-off views of the ECO database into `views-1.1/` |
+| `make eco-drc-windows ECO_DRC_DRAWS="FOLDERS"` | The drc windows that hold an added cell or a rerouted net, and which sign-off draws (`signoff run --only drc --seed N` folders) checked them |
+| `make eco-window-drc` | The flow's DRC deck on each ECO window that no draw checked, against the same window of release 1.0 (`eco/window_drc.py`) |
 | `make bench` | The top-level testbench outside sign-off |
 | `make unit` | The unit testbenches |
 | `make model` | The Murphi models (outside CI) |
