@@ -184,7 +184,9 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
      - Release 1.1's views go in a folder of their own (``views-1.1/``, ``RELEASE_DIR`` of ``make eco-release``), with
        rebuilt rows in the ECO configuration; ``views/`` stays as committed.
      - Run r14: ``make eco-release`` wrote ``views-1.1/`` and left ``views/`` byte for byte as committed; the ECO
-       configuration's rebuilt check passed 9 of 9. Release 1.0's configuration on the same build has not run yet.
+       configuration's rebuilt check passed 9 of 9. Run r15 (``runs/release_1_1.rst``), one ``make signoff`` from a clean
+       clone: release 1.0's configuration passed with the release bars (rebuilt 9 of 9 against ``views/``) and so
+       did the ECO's (rebuilt 9 of 9 against ``views-1.1/``) on the same build.
    * - E4
      - The start database had not been shown to rebuild, and synthesizing the patched RTL into release 1.0's build
        folder changes the netlist that the floorplan stage hashes, so make would implement the block again.
@@ -192,15 +194,19 @@ says otherwise. For the E rows it is the testbench with the release 1.1 patch (`
      - A plain ``make signoff`` of the 1.0 sources from a clean clone first passes 1.0's rebuilt check; the ECO runs in
        ``build/rodeo_ktls_eco``, which only reads the 1.0 database.
      - Run r12 (``runs/rebuild.rst``): GDS, DEF and netlist equal r11's byte for byte, rebuilt 9 of 9. Run r14: every
-       ECO stage wrote only into the ECO folder, and no 1.0 stage ran again.
+       ECO stage wrote only into the ECO folder, and no 1.0 stage ran again. Run r15: ``make signoff`` from a clean
+       clone rebuilt the 1.0 database byte for byte (DEF, GDS, netlist) and the ECO database equal to r14's.
    * - E5
      - A drc draw checks 69 of the die's 342 windows, so drawing until the whole die is covered does not end, and
        one draw misses most windows that the ECO touches.
      - Minor
      - Further draws with other seeds until every window that holds an added cell or a rerouted net is drawn; the
        windows checked and those never drawn are recorded.
-     - Run r14 (``runs/logic_eco.rst``, ``eco/drc_windows.py``): 52 windows hold the ECO; the run's own draw and seeds 5, 4, 7 and 8 checked 28, with no
-       marker; 24 were never drawn.
+     - Run r14 (``runs/logic_eco.rst``, ``eco/drc_windows.py``): 52 windows hold the ECO; the run's own draw and
+       eleven further seeds checked 41, with no marker; 11 were never drawn, all over the SRAM macros, which the draw
+       seldom takes (44 trial runs). ``make eco-window-drc`` ran the flow's deck on the 24 windows left by the first
+       five draws, against release 1.0's layout: no judged marker that release 1.0 lacks. The item stays open for
+       the 11 windows that sign-off's check has not drawn.
    * - E6
      - A stale echo beat is taken at the edge that begins the cycle in which a request times out, and STALE_FETCH
        counts it twice. Release 1.0 counts 2 for each such response, whether the echo is the request's own or that

@@ -187,6 +187,16 @@ Each run below decided something about the flow or the design, and its record gi
      - 0 from the router of the touched nets; sign-off routing and drc passed
      - 11,195
      - 88,547
+   * - `release_1_1 <release_1_1.rst>`_
+     - r15
+     - ``make signoff SIGNOFF_FLAGS=--release`` of both levels from a clean clone: release 1.0 rebuilt byte for byte and SIGNOFF PASS (31), release 1.1's ECO equal to r14's and SIGNOFF PASS (32), both with the release bars
+     - +0.014 (both levels)
+     - 0.0
+     - +0.011 at FF
+     - 0
+     - 0 from the router of the touched nets; sign-off routing and drc passed
+     - 11,195
+     - 88,547
 
 Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 to r12 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,

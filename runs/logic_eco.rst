@@ -230,10 +230,10 @@ drc draws
 ``make eco-drc-windows`` counts the windows of the deck's grid (19 x 18 of 9.891 x 9.600 um) that hold an added
 cell or a wire of a rerouted net (the 21 nets of the patch and the 12 held nets routed again): 52, along the west
 edge, the north edge and the column of the reset branch. Each sign-off draw checks 69 of the 342 windows. The run's
-own draw (default seed) checked 9 of the 52. To choose further seeds, runs of ``--only drc`` with seeds 2 to 6 were
-started and stopped once they had cut their 69 window files, before the deck ran, and the ECO windows among them read
-from those files (seed 2: 3 new, 3: 1, 4: 6, 5: 8, 6: none). Seeds 5 and 4 then ran in full, each with its own
-``--out``, and after them seeds 7 and 8, not probed:
+own draw (default seed) checked 9 of the 52. To choose further seeds, runs of ``--only drc`` were started and stopped
+once they had cut their 69 window files, before the deck ran, and the windows among them read from those files: seeds
+2 to 6 in the session of r14, and 9 to 49 in the next (44 trial runs in all; no drc result comes from them). Each full
+draw below ran with its own ``--out``:
 
 .. list-table::
    :header-rows: 1
@@ -262,16 +262,92 @@ from those files (seed 2: 3 new, 3: 1, 4: 6, 5: 8, 6: none). Seeds 5 and 4 then 
      - ``build/signoff/eco_r14c_drc_seed8``
      - 7 (1)
      - PASS, 3 of 3, 1,421 s at 5 threads
+   * - seed 12
+     - ``build/signoff/eco_r14c_drc_seed12``
+     - 12 (4)
+     - PASS, 3 of 3, 1,291 s at 4 threads
+   * - seed 31
+     - ``build/signoff/eco_r14c_drc_seed31``
+     - 12 (3)
+     - PASS, 3 of 3, 1,534 s at 3 threads
+   * - seed 36
+     - ``build/signoff/eco_r14c_drc_seed36``
+     - 7 (2)
+     - PASS, 3 of 3, 1,666 s at 3 threads
+   * - seed 3
+     - ``build/signoff/eco_r14c_drc_seed3``
+     - 6 (1)
+     - PASS, 3 of 3, 1,790 s at 3 threads
+   * - seed 9
+     - ``build/signoff/eco_r14c_drc_seed9``
+     - 9 (1)
+     - PASS, 3 of 3, 1,700 s at 3 threads
+   * - seed 14
+     - ``build/signoff/eco_r14c_drc_seed14``
+     - 9 (1)
+     - PASS, 3 of 3, 2,062 s at 3 threads
+   * - seed 19
+     - ``build/signoff/eco_r14c_drc_seed19``
+     - 12 (1)
+     - PASS, 3 of 3, 1,605 s at 3 threads
 
-Never drawn: (0,5) (0,8) (1,13) to (3,13), (5,13) to (10,13), (4,15) (4,16) (2,17) to (12,17) (column, row), 24
-windows. Each further draw adds a few of them, so covering all 52 needs about eight more draws of 20
-to 40 minutes each; they were not run in this session.
+The twelve draws checked 41 of the 52 windows, each with no marker outside the rules that stock blocks break. Never
+drawn: (2,13) (3,13) (5,13) (7,13) (9,13) (10,13) (4,15) (3,17) (4,17) (8,17) (9,17), 11 windows. Of these, (2,13),
+(10,13), (3,17) and (4,17) came up in one trial run each (seeds 22, 23, 21 and 40); seed 21's draw was started and
+stopped at the end of the session, and 22, 23 and 40 were not run.
+The trial runs show why the last windows stay out: the draw seldom takes a window over the SRAM macros. Of the 44
+trial runs, the windows of the block's north-west, over the checkpoint and connection SRAMs, came up in at most one
+run each, while windows of standard cells came up in 8 to 18. Seven of the ECO's windows came up in none: (3,13),
+(5,13), (7,13), (9,13), (4,15), (8,17) and (9,17) (column, row). Their rerouted nets cross the macros on the upper
+metals.
 
-What was not run
-----------------
+The windows that no draw checked were run through the flow's KLayout deck by ``make eco-window-drc``
+(``eco/window_drc.py``), a check of the project's own that stands in for the draws there: each window, 1 um wider, is cut from the ECO's GDS and from release 1.0's, the deck runs on
+both cuts, and a marker touching the window that only the ECO's cut has fails, but for V5.M6.AUX.2 (the deck wants a
+V5 exactly as wide as the M6 wire across it, which the router's own VIA_VIA56 breaks wherever it ends an M6 wire;
+release 1.0's cuts of these windows hold 1,726 such markers). On r14's database, run on the 24 windows that the first
+five draws had left::
+
+    column  row   ECO   1.0   new unjudged  new markers
+         0    5   473   473     0        0
+         0    8   371   371     0        0
+         1   13   399   399     0        0
+         2   13   294   294     0        0
+         3   13   420   420     0        0
+         5   13   361   361     0        0
+         6   13   349   349     0        0
+         7   13   294   294     0        0
+         8   13   395   391     4        4  V5.M6.AUX.2 at (87.120,125.888), ...
+         9   13   432   432     0        0
+        10   13   470   467     3        3  V5.M6.AUX.2 at (102.528,125.760), ...
+         4   15   241   241     0        0
+         4   16   307   307     0        0
+         2   17   255   255     0        0
+         3   17   344   344     0        0
+         4   17   266   266     0        0
+         5   17   352   352     0        0
+         6   17   319   315     4        4  V5.M6.AUX.2 at (66.720,165.440), ...
+         7   17   241   237     4        4  V5.M6.AUX.2 at (70.800,163.904), ...
+         8   17   289   289     0        0
+         9   17   349   349     0        0
+        10   17   246   246     0        0
+        11   17   316   316     0        0
+        12   17   448   448     0        0
+    not judged: 15 new V5.M6.AUX.2 markers (reason as above)
+    WINDOW DRC PASS: 24 windows, no judged marker that release 1.0's layout does not have
+
+The 15 new V5.M6.AUX.2 markers each lie on a VIA_VIA56 that release 1.0 does not have. With the planted M5 sliver of
+``tests/cases/window_drc_plant.txt`` (10 nm wide, in window (4,15)) the check fails: ``WINDOW DRC FAIL: 1 markers in
+1 windows that release 1.0's layout does not have`` (M5.W.1). This is a comparison with the signed-off layout by the
+deck that sign-off's drc check runs, not that check: it does not leave out the rules that sign-off leaves unjudged, it
+judges only what the ECO changed, and it reads no tap cell copy or macro layout beyond what the GDS holds.
+
+How r14 ran
+-----------
 
 ``make signoff`` of both levels from a clean clone, the ECO configuration's ``--release`` run on that build, and
-release 1.0's configuration on the same build. In r14 the ECO stages ran in the working copy on a hard-link copy of
+release 1.0's configuration on the same build were run later as run r15 (``runs/release_1_1.rst``), which gave r14's
+ECO database byte for byte. In r14 the ECO stages ran in the working copy on a hard-link copy of
 r11's folder; a sub-make of the bad-input checks without ``-o finish`` there started release 1.0's synthesis and
 global route again, because r11's stamps predate commits that those stages read, and was stopped within a minute; the
 synthesized netlist it wrote equals r11's and r12's byte for byte, and no database that the ECO reads was touched.

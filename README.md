@@ -18,6 +18,12 @@ into the clone between stages, and the stages from detailed routing on and the s
 Run r12 then rebuilt release 1.0.1 from a clean clone of df726eb with a plain `make signoff` as one command, and it
 ended in SIGNOFF PASS with every view written again equal to the committed one (`runs/rebuild.rst`).
 
+Release 1.1, the fetch port's errata fixed by a logic ECO on release 1.0's routed database, is **signed off** too.
+Run r15 (`runs/release_1_1.rst`) is `make signoff SIGNOFF_FLAGS=--release` of commit a76866f from a clean clone, as
+one command: it rebuilt release 1.0's database byte for byte, release 1.0's configuration ended in SIGNOFF PASS with
+the release bars (31 passed, nothing open), it built the ECO on that database (the same DEF, GDS and netlist as run
+r14), and the ECO configuration's release run ended in SIGNOFF PASS (32 passed, nothing open).
+
 ## Release 1.0
 
 Release 1.0 is the database of run r11 (`runs/closure.rst`), built from commit cc920f6, the last commit that any of
@@ -61,7 +67,7 @@ and netlist equal r11's byte for byte, and its `signoff run` ended in SIGNOFF PA
 of 9, record 18 of 18 and nothing open. `make signoff` exited with status 0 after 4 hours 23 minutes on a machine that ran other
 jobs beside it, with every project check passing and failing on its bad input.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
 Release 1.1 fixes the three errata of release 1.0 in the fetch port and the testbench as a late change to the
 signed-off block: a logic ECO on release 1.0's routed database. The sources of release 1.0 stay as they are, so make
@@ -112,9 +118,20 @@ SS, 248.7 and 53.4 at TT, 213.3 and 57.0 at FF), SLVT share 3.0%, scan shift thr
 outline, feed points, model match (1,004 arcs at each corner), pin order, the cone's scope, the spliced wires'
 shorts, and the LEF and pin-order file equal to release 1.0's below their heading.
 
-Release 1.1 is not signed off yet: the database above was built by the ECO stages in the working copy on a copy of
-r11's folder, not by `make signoff` from a clean clone, and the `--release` run and release 1.0's configuration on
-that build have not run (see Open items).
+Run r15 (`runs/release_1_1.rst`) signed release 1.1 off: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10`
+of commit a76866f in a clean clone, as one command with an empty HOME and the locked limits beside the clone. It
+rebuilt release 1.0's database (synthesized netlist, DEF, GDS and final netlist equal r12's byte for byte), and
+release 1.0's configuration with the release bars ended in `SIGNOFF PASS rodeo_ktls: 31 passed` with nothing open
+(rebuilt 9 of 9 against `views/`, record 18 of 18). It then built the ECO on that database: the patch record, the
+routed nets, the DEF, the GDS and the netlist equal r14's byte for byte, setup +13.87 ps at SS and hold +11.24 ps at
+FF before and after the timing stage. The ECO configuration's release run ended in `SIGNOFF PASS rodeo_ktls_eco: 32
+passed; not applicable: antenna, levels`, with nothing open: frozen (cells added 9, removed 0, resized 0, moved 0,
+nets rerouted 33), goals 8 of 8, rebuilt 9 of 9 against `views-1.1/`, faults 3 of 3 and record 18 of 18. The
+project's own checks on both databases passed and failed on their bad inputs, and `make signoff` exited with status
+0 after 5 hours 57 minutes.
+
+Beside the run's own drc draw, further draws of the ECO database and a check of its own (`make eco-window-drc`)
+cover the windows that the ECO touches; see the drc draws of `runs/logic_eco.rst` and Open items.
 
 ## RTL freeze
 
@@ -180,15 +197,17 @@ slew at every clock pin.
   alignment unit's placement, needs another placement and was not tried.
 - Release 1.0's three errata (STALE_FETCH counting a stale response twice at a time-out, an unaccepted gap request
   invisible to software, and the bench's check of four checkpoints of eight) are fixed in release 1.1 (see Release
-  1.1), which is not yet signed off from a clean clone.
-- Release 1.1's `make signoff` of both levels from a clean clone, and the ECO configuration's `--release` run on that
-  build, have not run: about six hours in one go, more than was left in the session of r14. r14 ran the ECO's stages
-  by make in the working copy on a copy of r11's folder.
-- The drc draws that release 1.1 needs: of the 52 windows that hold an added cell or a rerouted net of r14's database (`make eco-drc-windows`), the
-  sign-off run's own draw and further draws with seeds 5, 4, 7 and 8 checked 28; 24 were never drawn.
-  Seeds 5 and 4 were chosen by their draws, which trial runs of seeds 2 to 6 showed in the window files that they cut before
-  they were stopped (the deck did not run in them, so they are no drc result). Covering the rest needs about eight more
-  draws of 20 to 40 minutes each.
+  1.1), signed off by run r15.
+- Not every window of the ECO was drawn by sign-off's drc check. Of the 52 windows that hold an added cell or a
+  rerouted net of r14's database (`make eco-drc-windows`), the sign-off run's own draw and eleven draws with further
+  seeds (5, 4, 7, 8, 12, 31, 36, 3, 9, 14 and 19, chosen from the window files of 44 trial runs stopped before their
+  deck ran) checked 41, all passing; 11 were never drawn. The draw seldom takes a window over the SRAM macros: seven
+  of the ECO's windows came up in none of the 44 trial runs and four in one each (seeds 21, 22, 23 and 40, not run
+  in full). `make eco-window-drc` stands in for the
+  24 windows that the first five draws had left: the flow's DRC deck on each, cut from the ECO's GDS and from release
+  1.0's, found no marker that release 1.0 lacks but 15 V5.M6.AUX.2 markers on the router's own V5 vias of the
+  rerouted nets, which it lists and does not judge (release 1.0's cuts of those windows hold 1,726). It is the
+  project's comparison with the signed-off layout, not sign-off's check.
 - The ECO route stage holds the other nets' wires as obstructions, which the router treats as blockages and not as
   other nets' metal: its own result showed no violation where sign-off's routing check later read a spacing and
   end-of-line conflict with a held wire 510 nm beyond the guides (mended by a wider margin, not by the router seeing
@@ -232,7 +251,7 @@ slew at every clock pin.
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project writes, among them the bad inputs that its checks must fail on |
 | `views/` | The hand-off views of release 1.0.1, written by `make release` from the signed-off database |
-| `views-1.1/` | The hand-off views of release 1.1, written by `make eco-release` from the ECO database of run r14 (not yet signed off from a clean clone) |
+| `views-1.1/` | The hand-off views of release 1.1, written by `make eco-release` from the ECO database of run r14, which run r15 rebuilt byte for byte from a clean clone and signed off |
 | `eco/` | Release 1.1's patches of the frozen bench and RTL, its changed-cone script and the stages of its logic ECO |
 
 ## Tools
