@@ -132,4 +132,3 @@ include flow/backend.mk
 include flow/views.mk
 include flow/signoff.mk
 include ci.mk
-include eco/eco.mk

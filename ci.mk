@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/rodeo_ktls.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci unit model-test bench model signoff-function eco-function
+.PHONY: ci unit model-test bench model signoff-function
 
 # unit testbenches
 unit:
@@ -24,11 +24,4 @@ model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/function
 
-# the ECO level on the patched sources, and its changed cone against the 1.0 netlist that place synthesizes
-ECO_CI_CHECKS ?= lock,design,bench,coverage
-
-eco-function: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CI_CHECKS) -j $(NUM_CORES) --out build/signoff/eco_function
-
-ci: signoff-function model-test unit place flow-checks-fail check-floorplan check-floorplan-fails signoff-early \
-  eco-function eco-cone eco-cone-fails
+ci: signoff-function model-test unit place flow-checks-fail check-floorplan check-floorplan-fails signoff-early

@@ -5,7 +5,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run
 
-# the whole run from a clean checkout: release 1.0, then the logic ECO of release 1.1 on its routed database
+# the whole run from a clean checkout
 # every step runs even when an earlier one fails, so that one run lists every miss
 # the views and release files come first, because sign-off compares the release files with the committed views
 # and its faults run the checks of the views
@@ -16,7 +16,6 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts model-match check-pin-order signoff-scripts-fail views-check-fails \
 	  check-pin-order-fails || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some step failed, see above"; fi; \
 	exit $$status
 

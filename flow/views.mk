@@ -89,7 +89,7 @@ RELEASE_COMMIT ?= $(shell git rev-parse HEAD)
 RELEASE_RUN ?= unnamed
 RELEASE = $(BUILD)/release
 # the folder of the committed views, one for each release
-RELEASE_DIR ?= views
+RELEASE_DIR ?= views-1.2
 NETLIST_WRITER ?= flow/scripts/finish.tcl
 
 define release_text

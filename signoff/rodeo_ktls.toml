@@ -120,39 +120,39 @@ needs = ["build/rodeo_ktls/6_final.odb"]
 
 # the committed views against the files that make signoff writes again into build/rodeo_ktls/release (make release-files)
 [[rebuilt]]
-committed = "views/rodeo_ktls.lef"
+committed = "views-1.2/rodeo_ktls.lef"
 built = "build/rodeo_ktls/release/rodeo_ktls.lef"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls_ss.lib"
+committed = "views-1.2/rodeo_ktls_ss.lib"
 built = "build/rodeo_ktls/release/rodeo_ktls_ss.lib"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls_tt.lib"
+committed = "views-1.2/rodeo_ktls_tt.lib"
 built = "build/rodeo_ktls/release/rodeo_ktls_tt.lib"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls_ff.lib"
+committed = "views-1.2/rodeo_ktls_ff.lib"
 built = "build/rodeo_ktls/release/rodeo_ktls_ff.lib"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls.v"
+committed = "views-1.2/rodeo_ktls.v"
 built = "build/rodeo_ktls/release/rodeo_ktls.v"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls_func.sdc"
+committed = "views-1.2/rodeo_ktls_func.sdc"
 built = "build/rodeo_ktls/release/rodeo_ktls_func.sdc"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls_shift.sdc"
+committed = "views-1.2/rodeo_ktls_shift.sdc"
 built = "build/rodeo_ktls/release/rodeo_ktls_shift.sdc"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls_pin_order.txt"
+committed = "views-1.2/rodeo_ktls_pin_order.txt"
 built = "build/rodeo_ktls/release/rodeo_ktls_pin_order.txt"
 
 [[rebuilt]]
-committed = "views/rodeo_ktls.gds.gz"
+committed = "views-1.2/rodeo_ktls.gds.gz"
 built = "build/rodeo_ktls/release/rodeo_ktls.gds.gz"
 
 # the block's own grid stays under the chip's M8 and M9
