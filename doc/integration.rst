@@ -156,7 +156,7 @@ build folder's ``release``, where sign-off compares them with the committed ones
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 30 35
+   :widths: 30 45 25
 
    * - File
      - Contents
@@ -177,7 +177,10 @@ build folder's ``release``, where sign-off compares them with the committed ones
      - Pin-order file
      - ``flow/scripts/pin_order.tcl``
    * - ``rodeo_ktls.gds.gz``
-     - Layout, compressed with ``gzip -n``
+     - Layout, compressed with ``gzip -n``. The four kinds of SRAM and register-file macro (``fakeram_256x128``,
+       ``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeregfile_128x64``) are empty cells of those names, because
+       the kit has their LEF abstracts but no layout. The chip must put in their place the layouts of the real
+       memories, with the footprints and pins of those abstracts. The block's DRC and LVS saw no geometry inside them.
      - ``flow/scripts/gds.py``
 
 The first line of each text file is a comment that names the script that wrote it, the commit from which the

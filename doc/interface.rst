@@ -106,7 +106,9 @@ The descriptor is carried in ``seg_tuser`` on the first beat of each packet and 
      - TCP sequence of the first payload byte
 
 For a fresh segment the engine extends the low 10 bits of the record number to the full record number that lies
-nearest the connection's next record number, within -512 to +511 of it.
+nearest the number of the record that holds the connection's next byte, within -512 to +511 of it. Record numbers never
+go below 0. Where the nearest number would be negative, the low 10 bits are the record number (with the next byte in
+record 0, low bits 600 give record 600, not 2^64 - 424).
 
 Records
 -------
@@ -142,11 +144,13 @@ at which the key's first record starts. That record has record number 0. Bits [2
 A load is therefore 12 beats for AES-128 and 16 beats for AES-256, all full, with ``tlast`` on the last. A load of any
 other length, or with a partial beat, is malformed. The connection is then left unloaded and CONTEXT_MALFORMED is set.
 
-A load is held at the intake (``seg_tready`` low) until the payload FIFO is empty and the cipher ring, GHASH unit and
-fetch port are idle, so no earlier segment is encrypted with the new key. The engine then writes the round keys,
-computes H, sets the record context (next record number 0, record start at the load's sequence), invalidates the
-connection's eight checkpoints and marks the connection loaded. Packets behind the load wait until this is done. A
-load never produces output.
+The intake takes at most a load's first two beats and then holds ``seg_tready`` low until the payload FIFO is empty and
+the cipher ring, GHASH unit and fetch port are idle, so no earlier segment is encrypted with the new key. The engine
+then writes the round keys, computes H, sets the record context (next record number 0, record start at the load's
+sequence), invalidates the connection's eight checkpoints and marks the connection loaded. Packets behind the load wait
+until this is done. A load never produces output. The connection's bit in CONNECTIONS is cleared when the engine
+starts on the load, before any round key is written, and set when a good load finishes, so a connection that is loaded
+again reads as unloaded while its load runs.
 
 A connection that is loaded again in the middle of a record loses the GHASH state of that record, because the load
 invalidates the checkpoints that hold it. The host must therefore load a connection only at a record boundary, or send
@@ -184,14 +188,13 @@ must have the stated length. A mismatch makes it an error (LENGTH_MISMATCH). A c
 LENGTH_MISMATCH. A segment that follows it instead leaves as an error, another context that follows it is dropped too,
 and a context load that follows it goes ahead normally.
 
-Keystream comes from the counter alone. The segment reaches its first record's tag when its record offset plus its stated length exceeds the record size
-less 16. In that case
-the engine takes the latest valid checkpoint of that record at or before the segment's sequence, or else the record
-start with an empty accumulator, and fetches the gap between that point and the
-segment. A gap of zero bytes needs no request. The header bytes of the first record are hashed as they come in the gap,
-and are not checked. The gap bytes are encrypted
-and hashed but never sent. Records that start inside the segment are hashed from their own start. A segment that ends
-before its first record's tag needs keystream only.
+Keystream comes from the counter alone. The segment reaches its first record's tag when its record offset plus its
+stated length exceeds the record size less 16. In that case the engine takes the valid checkpoint of that record with
+the highest record offset at or before the segment's, or else the record start with an empty accumulator, and fetches
+the gap between that point and the segment. A gap of zero bytes needs no request. The header bytes of the first record
+are hashed as they come in the gap, and are not checked. The gap bytes are encrypted and hashed but never sent. Records
+that start inside the segment are hashed from their own start. A segment that ends before its first record's tag needs
+keystream only.
 
 A retransmission of a record that starts before the connection's key start sequence is refused
 (RETRANSMIT_REFUSED), because the current key reuses the record numbers of the old one. The comparison uses TCP's
@@ -217,14 +220,15 @@ One gap request is outstanding at a time.
    * - [52:48]
      - Connection
    * - [63:53]
-     - Request tag, one higher for each request and not cleared by reset
+     - Request tag, one higher than that of the last accepted request, and not cleared by reset
 
-The response's first beat echoes the request word in ``fetch_rsp_data`` with ``fetch_rsp_last`` low. The following
-beats carry the gap bytes, eight per beat with byte i in ``[8i+7:8i]``, contiguous ``fetch_rsp_keep`` and
-``fetch_rsp_last`` on the final beat. A response whose first beat matches no outstanding request is discarded up to and
-including its last beat and counted in STALE_FETCH. A response with fewer or more bytes than requested ends the
-request with GAP_SHORT. The request tag is not reset, so a response that was left over from before a reset of
-``rst_n`` matches none of the next 2,047 requests.
+The response's first beat echoes the request word in ``fetch_rsp_data`` with ``fetch_rsp_last`` low. The following beats
+carry the gap bytes, eight per beat with byte i in ``[8i+7:8i]``, contiguous ``fetch_rsp_keep`` and ``fetch_rsp_last``
+on the final beat. A request is outstanding from the edge after the one that accepts it until it ends. A first beat that
+differs from the outstanding request word in any bit is stale, and so is a first beat taken while no request is
+outstanding. A stale response is discarded up to and including its last beat and counted in STALE_FETCH. A response with
+fewer or more bytes than requested ends the request with GAP_SHORT. The request tag is not reset, so a response that was
+left over from before a reset of ``rst_n`` matches none of the next 2,047 requests.
 
 The time-out counts only the ``clk`` cycles in which the engine waits on the TX DMA. These are every cycle from the
 first cycle of ``fetch_req_valid`` to the cycle in which the echo beat is handled (the cycle after the edge that takes
@@ -272,7 +276,8 @@ or on its last beat.
      - Retransmission of a record from before the key start
    * - LENGTH_MISMATCH
      - 2
-     - Retransmission context and segment disagree, or a context is not followed by its segment
+     - Retransmission context and segment disagree, a context is not followed by its segment, or a retransmitted
+       segment has no context of its own
    * - GAP_SHORT
      - 3
      - Fetch response with more or fewer bytes than requested
@@ -284,18 +289,19 @@ or on its last beat.
      - Context load of the wrong length or with a partial beat (no output)
    * - CHECKPOINT_MISSING
      - 6
-     - Fresh segment that starts inside a record's data with no checkpoint at its sequence
+     - Fresh segment that starts inside a record (record offset above 0) with no valid checkpoint at its sequence and
+       offset
    * - HEADER_BAD
      - 7
      - Record header with a type other than 0x17, a version other than 0x0303, or a length outside 17 to 16,640
 
 Each error sets its bit in ERROR_STATUS. Only the first error of a segment sets a bit, and each packet that leaves as
 kind 3 counts once in SEGMENT_ERRORS. The errors that are known before the first beat leaves are checked in the order
-UNLOADED, LENGTH_MISMATCH, RETRANSMIT_REFUSED, GAP_SHORT and GAP_TIMEOUT, and such a segment leaves as kind 3 from its
-first beat. HEADER_BAD is found as the header passes, at the type byte, a version byte or the second length byte. A
-retransmitted segment that is longer than its stated length is an error from the beat that holds its byte number
-"stated length" (counting from 0), and one that is shorter is an error on its last beat. A segment that is an error
-writes back nothing, so its connection's record context, checkpoints and fresh-data flag stay as they were.
+UNLOADED, LENGTH_MISMATCH, CHECKPOINT_MISSING, RETRANSMIT_REFUSED, GAP_SHORT and GAP_TIMEOUT, and such a segment leaves
+as kind 3 from its first beat. HEADER_BAD is found as the header passes, at the type byte, a version byte or the second
+length byte. A retransmitted segment that is longer than its stated length is an error from the beat that holds its byte
+number "stated length" (counting from 0), and one that is shorter is an error on its last beat. A segment that is an
+error writes back nothing, so its connection's record context, checkpoints and fresh-data flag stay as they were.
 
 Bytes of ``out_tdata`` in lanes where ``out_tkeep`` is low are zero.
 
@@ -386,12 +392,12 @@ Every register lives in the ``clk`` domain and is reset by ``rst_n``.
      - RETRANSMITS
      - RO, write clears
      - 0x0
-     - Kind 1 packets accepted
+     - Kind 1 packets accepted, counted at the first beat
    * - 0x01C
      - SEGMENT_ERRORS
      - RO, write clears
      - 0x0
-     - Packets sent as kind 3
+     - Packets sent as kind 3, counted at the last beat
    * - 0x020
      - CONTEXT_LOADS
      - RO, write clears
@@ -401,7 +407,7 @@ Every register lives in the ``clk`` domain and is reset by ``rst_n``.
      - FETCH_REQUESTS
      - RO, write clears
      - 0x0
-     - Gap requests sent
+     - Gap requests sent, counted at acceptance
    * - 0x028
      - STALE_FETCH
      - RO, write clears
@@ -413,18 +419,23 @@ Every register lives in the ``clk`` domain and is reset by ``rst_n``.
      - 0x0
      - Bit n is set while connection n is loaded
 
-The counters are 32 bits wide and wrap. Any other address reads as 0 and answers SLVERR, and a write to it changes
-nothing. Good accesses answer OKAY.
+The counters are 32 bits wide and wrap. A write to ID or CONNECTIONS answers OKAY and changes nothing. Bits that the
+table does not list (CONTROL [31:1], FETCH_TIMEOUT [31:16] and ERROR_STATUS [31:8]) read as 0 and ignore writes. Any
+other address reads as 0 and answers SLVERR, and a write to it changes nothing. Good accesses answer OKAY.
 
-The whole 12-bit address is decoded, so an address that is not word aligned answers SLVERR. A write takes effect in
-the ``clk`` cycle in which ``axil_bvalid`` rises. A read returns the registers as they were one ``clk`` cycle before the
-``lite_clk`` edge that samples them, which is the first ``lite_clk`` edge after the edge that accepts the read address.
+The whole 12-bit address is decoded, so an address that is not word aligned answers SLVERR. A write takes effect at the
+``clk`` edge that ends the cycle in which ``axil_bvalid`` rises. A read returns the registers as they were one ``clk``
+cycle before the ``lite_clk`` edge that samples them, which is the first ``lite_clk`` edge after the edge that accepts
+the read address.
 
 Where requests meet on one register, the outcome is fixed. A counted event and a clearing write in the same ``clk``
-cycle leave the counter at 0. An error event and a write of 1 to the same ERROR_STATUS bit in the same cycle leave the
-bit set. A write needs both its address and its data, which can arrive in either order or together, and its response
-follows. A read and a write can be in progress together, and their order is free. A read that meets a write to the
-same register returns either the old or the new value.
+cycle leave the counter at 0. A counted event at a port belongs to the ``clk`` cycle that begins at the edge of its
+handshake. STALE_FETCH is the exception, because a response beat is handled in the cycle after the edge that takes it
+and counted a cycle later. A stale response therefore belongs to the cycle that begins at the edge after the one that
+takes its first beat. An error event and a write of 1 to the same ERROR_STATUS bit in the same cycle leave the bit set.
+A write needs both its address and its data, which can arrive in either order or together, and its response follows. A
+read and a write can be in progress together, and their order is free. A read that meets a write to the same register
+returns either the old or the new value.
 
 Each write reaches the ``clk`` domain as a single ``clk`` pulse, and each read samples the ``clk``-domain register over
 a one-cycle path, so no event is lost between ``lite_clk`` edges.

@@ -24,6 +24,11 @@ one command: it rebuilt release 1.0's database byte for byte, release 1.0's conf
 the release bars (31 passed, nothing open), it built the ECO on that database (the same DEF, GDS and netlist as run
 r14), and the ECO configuration's release run ended in SIGNOFF PASS (32 passed, nothing open).
 
+The GDS of each release (`views/` and `views-1.1/`) holds the four kinds of SRAM and register-file macro
+(`fakeram_256x128`, `fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64`) as empty cells, because the ASAP7
+kit has their LEF abstracts but no layout. The chip must put in their place the layouts of the real memories, with the
+footprints and pins of those abstracts. The block's DRC and LVS saw no geometry inside them.
+
 ## Release 1.0
 
 Release 1.0 is the database of run r11 (`runs/closure.rst`), built from commit cc920f6, the last commit that any of
