@@ -224,6 +224,7 @@ module ktls_align
   logic fold_pending;
   logic multiply;
   logic needs_keystream;
+  logic needs_source;
   logic waits_settled;
   logic unit_ready;
   logic main;
@@ -277,7 +278,11 @@ module ktls_align
 
   assign main = unit_valid && !setup_pending && !release_held && !clear_pending && !fold_pending;
   assign waits_settled = (unit.kind == UNIT_TAG && unit.j0) || (unit.kind == UNIT_END && save);
-  assign unit_ready = (!byte_unit || source_valid) &&
+
+  // a tag unit with no bytes only applies E(K, J0) after the segment's last
+  // beat has gone, so it must not wait for a beat of the next packet
+  assign needs_source = byte_unit && !(unit.kind == UNIT_TAG && unit.count == 5'd0);
+  assign unit_ready = (!needs_source || source_valid) &&
                       (!needs_keystream || keystream_valid) &&
                       (!multiply || op_free) &&
                       (!waits_settled || settled[stream]);

@@ -1638,6 +1638,138 @@ module rodeo_ktls_tb;
     fetch_delay_max = 8;
     section("a load behind a retransmission that waits for its gap");
     check_registers();
+    clear_status();
+    tag_start_ends();
+  endtask
+
+  // the data of a record ends with the last beat of a segment, or its tag starts at a last
+  // beat that is zeroed as a length error. Each such segment is followed by a context load of
+  // another connection or by a retransmission that needs a tag, and then by segments behind
+  // it. +case=N runs case N alone
+  task automatic tag_start_ends();
+    connection_model stream;
+    ktls_packet context_packet;
+    ktls_packet segment;
+    ktls_packet expected;
+    int only = 0;
+    int first;
+    void'($value$plusargs("case=%d", only));
+
+    // 1: a fresh segment from offset 59 of record 17 (78 bytes) to its first tag byte, then a load
+    if (only == 0 || only == 1) begin
+      traffic.load(8, 0, $urandom());
+      wait_idle();
+      stream = connection[8];
+      for (int i = 0; i < 17; i++) stream.add_record(30);
+      stream.add_record(57);
+      stream.add_record(100);
+      void'(traffic.fresh(8, stream.record_first[17] + 59));
+      void'(traffic.fresh(8, 3));
+      traffic.load(20, 1, $urandom());
+      void'(traffic.fresh(20, 200));
+      void'(traffic.fresh(8, stream.stream_end() - stream.sent));
+      wait_idle(20000);
+    end
+
+    // 2: the same, then a retransmission of record 16 that needs its tag
+    if (only == 0 || only == 2) begin
+      traffic.load(9, 1, $urandom());
+      wait_idle();
+      stream = connection[9];
+      for (int i = 0; i < 17; i++) stream.add_record(30);
+      stream.add_record(57);
+      stream.add_record(100);
+      void'(traffic.fresh(9, stream.record_first[17] + 59));
+      void'(traffic.fresh(9, 3));
+      void'(traffic.retransmit(9, stream.record_first[16] + 10, stream.record_size[16] - 10));
+      void'(traffic.fresh(9, stream.stream_end() - stream.sent));
+      wait_idle(20000);
+    end
+
+    // 3 and 4: a retransmission from offset 30 of record 0 to the first tag byte of record 1,
+    // then a load, or a retransmission of record 2 that needs its tag
+    for (int follow = 0; follow < 2; follow++) begin
+      if (only == 0 || only == 3 + follow) begin
+        traffic.load(10 + follow, follow, $urandom());
+        wait_idle();
+        stream = connection[10 + follow];
+        stream.add_record(100);
+        stream.add_record(50);
+        stream.add_record(80);
+        void'(traffic.fresh(10 + follow, stream.stream_end()));
+        wait_idle();
+        void'(traffic.retransmit(10 + follow, 30, stream.tag_first(1) - 30));
+        if (follow == 0) begin
+          traffic.load(21, 0, $urandom());
+          void'(traffic.fresh(21, 300));
+        end else begin
+          void'(traffic.retransmit(11, stream.record_first[2] + 20, stream.record_size[2] - 20));
+        end
+        stream.add_record(60);
+        void'(traffic.fresh(10 + follow, stream.stream_end() - stream.sent));
+        wait_idle(20000);
+      end
+    end
+
+    // 5: records of 295 and 260 bytes, a retransmission from offset 139 of the first to the end of
+    // the second in 26 whole beats, stated 419, whose last beat holds the second record's tag
+    if (only == 0 || only == 5) begin
+      traffic.load(12, 0, $urandom());
+      wait_idle();
+      stream = connection[12];
+      stream.add_record(200);
+      stream.add_record(300);
+      stream.add_record(274);
+      stream.add_record(239);
+      void'(traffic.fresh(12, stream.stream_end()));
+      wait_idle();
+      first = stream.record_first[2] + 139;
+      traffic.build_retransmit(stream, first, 416, context_packet, segment, expected);
+      context_packet.data[0][127:112] = 16'd419;
+      traffic.expect_gap(stream, first, 416, expected);
+      traffic.mark_error(expected, ERROR_LENGTH_MISMATCH, expected.beats() - 1);
+      traffic.send(context_packet);
+      traffic.send(segment, expected);
+      traffic.load(22, 1, $urandom());
+      void'(traffic.fresh(22, 500));
+      stream.add_record(60);
+      void'(traffic.fresh(12, stream.stream_end() - stream.sent));
+      wait_idle(20000);
+    end
+
+    // 6 and 7: records of 440 and 171 bytes, a retransmission from offset 291 of the first to tag
+    // byte 6 of the second, whose last beat starts at that tag. Stated 3 bytes longer it is short
+    // on its last beat, then a retransmission that needs a tag follows. Stated to end at the
+    // second record's tag it is long from its last beat, then a load follows
+    for (int variant = 0; variant < 2; variant++) begin
+      if (only == 0 || only == 6 + variant) begin
+        traffic.load(13 + variant, 1, $urandom());
+        wait_idle();
+        stream = connection[13 + variant];
+        stream.add_record(419);
+        stream.add_record(150);
+        void'(traffic.fresh(13 + variant, stream.stream_end()));
+        wait_idle();
+        traffic.build_retransmit(stream, 291, 310, context_packet, segment, expected);
+        context_packet.data[0][127:112] = variant == 0 ? 16'd313 : 16'd304;
+        traffic.expect_gap(stream, 291, 310, expected);
+        traffic.mark_error(expected, ERROR_LENGTH_MISMATCH,
+                           variant == 0 ? expected.beats() - 1 : traffic.beat_of(0, 304));
+        traffic.send(context_packet);
+        traffic.send(segment, expected);
+        if (variant == 0) begin
+          void'(traffic.retransmit(13, 100, stream.record_end(1) - 100));
+        end else begin
+          traffic.load(23, 0, $urandom());
+          void'(traffic.fresh(23, 400));
+        end
+        stream.add_record(60);
+        void'(traffic.fresh(13 + variant, stream.stream_end() - stream.sent));
+        wait_idle(20000);
+      end
+    end
+    section("loads and retransmissions behind a segment that ends at a first tag byte");
+    check_registers();
   endtask
 
   task automatic check_error_case(int error_bit, string label, int errors = 1);
