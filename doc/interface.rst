@@ -191,7 +191,9 @@ start with an empty accumulator, and fetches the gap between that point and the
 segment. A gap of zero bytes needs no request. The header bytes of the first record are hashed as they come in the gap,
 and are not checked. The gap bytes are encrypted
 and hashed but never sent. Records that start inside the segment are hashed from their own start. A segment that ends
-before its first record's tag needs keystream only.
+before its first record's tag needs keystream only. Header bytes of the first record that are in the segment itself
+are checked as in a fresh segment. When the segment starts at the second length byte, that byte is checked together
+with the high byte of L from the record size in the context.
 
 A retransmission of a record that starts before the connection's key start sequence is refused
 (RETRANSMIT_REFUSED), because the current key reuses the record numbers of the old one. The comparison uses TCP's

@@ -13,7 +13,6 @@ module ktls_record_walker
   input  logic [15:0]  start_payload_left,
   input  logic [14:0]  start_tag_left,
   input  logic         start_hash,
-  input  logic         start_check,
   input  logic         start_skip,
   input  logic         start_length_check,
   input  logic [15:0]  start_length,
@@ -62,7 +61,6 @@ module ktls_record_walker
   logic [14:0] size;
   logic [7:0]  high;
   logic        hash;
-  logic        check;
   logic        pending_length;
   logic        pending_j0;
   logic        started_cipher;
@@ -124,7 +122,9 @@ module ktls_record_walker
   // header bytes in this unit
   // a header unit runs to the end of the header or of the beat, so a header
   // byte is present when its lane holds data; type and version are compared
-  // in every lane and only the results are selected
+  // in every lane and only the results are selected. The gap bytes of a
+  // retransmission never reach the walker, so a header byte in the gap is not
+  // present and not checked
   logic [4:0]  header_present;
   logic [3:0]  header_lane [5];
   logic [15:0] lane_is_type;
@@ -142,17 +142,17 @@ module ktls_record_walker
     logic [4:0] position;
 
     assign position = {1'b0, lane} + 5'(h) - {2'b0, offset[2:0]};
-    assign header_present[h] = region == REGION_HEADER && offset[2:0] <= 3'(h) && position < source_bytes;
+    assign header_present[h] = region == REGION_HEADER && !in_gap && offset[2:0] <= 3'(h) &&
+                               position < source_bytes;
     assign header_lane[h] = position[3:0];
   end
 
   assign high_now = header_present[3] ? beat_data[8*header_lane[3] +: 8] : high;
   assign length_field = {high_now, beat_data[8*header_lane[4] +: 8]};
-  assign header_bad = check &&
-                      ((header_present[0] && !lane_is_type[header_lane[0]]) ||
-                       (header_present[1] && !lane_is_version[header_lane[1]]) ||
-                       (header_present[2] && !lane_is_version[header_lane[2]]) ||
-                       (header_present[4] && (length_field < 16'd17 || length_field > 16'd16640)));
+  assign header_bad = (header_present[0] && !lane_is_type[header_lane[0]]) ||
+                      (header_present[1] && !lane_is_version[header_lane[1]]) ||
+                      (header_present[2] && !lane_is_version[header_lane[2]]) ||
+                      (header_present[4] && (length_field < 16'd17 || length_field > 16'd16640));
 
   // unit
   // a bad header byte only flags its own unit, which the alignment unit
@@ -244,7 +244,12 @@ module ktls_record_walker
   assign ending = fire && !pending_length && finishing && !pending_j0;
 
   // walk state
+  // a retransmission's size is known from its context, which also gives the
+  // high length byte when that byte is not in the segment
   logic [14:0] payload_bytes;
+  logic [15:0] start_record_length;
+
+  assign start_record_length = {1'b0, start_size[14:0] - 15'd5};
 
   assign payload_bytes = size_known ? size - 15'd21 : length_field[14:0] - 15'd16;
 
@@ -270,9 +275,8 @@ module ktls_record_walker
       offset <= start_offset;
       size_known <= start_size[15];
       size <= start_size[14:0];
-      high <= start_size[7:0];
+      high <= start_size[15] ? start_record_length[15:8] : start_size[7:0];
       hash <= start_hash;
-      check <= start_check;
       pending_length <= 1'b0;
       pending_j0 <= 1'b0;
       started_cipher <= 1'b0;
@@ -340,7 +344,6 @@ module ktls_record_walker
                 offset <= '0;
                 size_known <= 1'b0;
                 hash <= 1'b1;
-                check <= 1'b1;
                 records <= records + 16'd1;
               end
             end

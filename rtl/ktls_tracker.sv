@@ -332,7 +332,6 @@ module ktls_tracker
   logic [15:0] walk_payload_left;
   logic [14:0] walk_tag_left;
   logic        walk_hash;
-  logic        walk_check;
   logic        walk_skip;
   logic        walk_length_check;
   logic [1:0]  walk_reload;
@@ -358,7 +357,6 @@ module ktls_tracker
     .start_payload_left (walk_payload_left),
     .start_tag_left     (walk_tag_left),
     .start_hash         (walk_hash),
-    .start_check        (walk_check),
     .start_skip         (walk_skip),
     .start_length_check (walk_length_check),
     .start_length       (context_length),
@@ -538,13 +536,11 @@ module ktls_tracker
       TRACK_READ_B: begin
         walk_gap <= '0;
         walk_hash <= 1'b1;
-        walk_check <= 1'b1;
         walk_length_check <= 1'b0;
       end
       TRACK_EXTEND: begin
         if (retransmit) begin
           walk_hash <= 1'b0;
-          walk_check <= 1'b0;
           walk_length_check <= 1'b1;
         end
       end

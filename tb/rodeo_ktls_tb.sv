@@ -1986,6 +1986,43 @@ module rodeo_ktls_tb;
     check_error_case(ERROR_CONTEXT_MALFORMED, "context load of 40 beats", 0);
     section("every error segment left as kind 3 with zero payload");
     check_registers();
+    clear_status();
+
+    // retransmissions of a record with a bad type, version byte or length, from each header
+    // offset 0 to 4 to the record end or for 30 bytes. A bad byte in the segment makes it an
+    // error from beat 0, and one that only comes in the gap leaves it good. The last length,
+    // 0x4169, is bad only in its high byte, and a segment from offset 4 takes that byte from
+    // the context's record size (L = 105)
+    for (int variant = 0; variant < 5; variant++) begin
+      int bad_offsets[5] = '{0, 1, 2, 4, 3};
+      int bad_offset = bad_offsets[variant];
+      traffic.load(6, variant % 2, $urandom());
+      stream = connection[6];
+      stream.add_record(40);
+      case (variant)
+        0: stream.add_record(89, 8'h16);
+        1: stream.add_record(89, 8'h17, 16'h0203);
+        2: stream.add_record(89, 8'h17, 16'h0301);
+        3: stream.add_record(89, 8'h17, 16'h0303, 16);
+        default: stream.add_record(89, 8'h17, 16'h0303, 16'h4169);
+      endcase
+      void'(traffic.fresh(6, stream.record_first[1]));
+      void'(traffic.fresh_error(6, stream.record_size[1], ERROR_HEADER_BAD));
+      wait_idle();
+      check_registers();
+      clear_status();
+      for (int offset = 0; offset < HEADER_BYTES; offset++) begin
+        int lengths[2] = '{stream.record_size[1] - offset, 30};
+        foreach (lengths[i]) begin
+          expected = traffic.retransmit(6, stream.record_first[1] + offset, lengths[i]);
+          if (offset <= bad_offset) traffic.mark_error(expected, ERROR_HEADER_BAD, 0);
+        end
+      end
+      wait_idle();
+      check_registers();
+      clear_status();
+    end
+    section("retransmissions from each header offset of a bad header");
   endtask
 
   task automatic test_backpressure();
