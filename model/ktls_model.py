@@ -236,11 +236,13 @@ def make_segment(kind, connection, sequence, offset, record_number, payload):
     return Packet(make_descriptor(kind, connection, sequence, offset, record_number), beats_from_bytes(payload))
 
 
-def make_context_load(connection, sequence, round_keys, static_iv):
+def make_context_load(connection, sequence, round_keys, static_iv, record_number=None):
     aes256 = 1 if len(round_keys) == 15 else 0
     first = int.from_bytes(static_iv, "little") | aes256 << 96
     beats = [Beat(first, FULL_KEEP, False)]
     beats += [Beat(int.from_bytes(key, "little"), FULL_KEEP, False) for key in round_keys]
+    if record_number is not None:
+        beats.append(Beat(record_number & (1 << 64) - 1, FULL_KEEP, False))
     beats[-1] = beats[-1]._replace(last=True)
     return Packet(make_descriptor(KIND_CONTEXT_LOAD, connection, sequence), beats)
 
@@ -466,18 +468,21 @@ class Engine:
         state = self.connections[connection]
         self._count("CONTEXT_LOADS")
         rounds = 14 if beats[0].data >> 96 & 1 else 10
-        if len(beats) != rounds + 2 or any(b.keep != FULL_KEEP for b in beats):
+        if len(beats) not in (rounds + 2, rounds + 3) or any(b.keep != FULL_KEEP for b in beats):
             state.valid = False
             self._flag(CONTEXT_MALFORMED)
             return
 
-        round_keys = [b.data.to_bytes(16, "little") for b in beats[1:]]
+        # the beat after round key NR, when present, gives the record number at the load's sequence
+        round_keys = [b.data.to_bytes(16, "little") for b in beats[1:rounds + 2]]
+        next_record = beats[rounds + 2].data & (1 << 64) - 1 if len(beats) == rounds + 3 else 0
         self.connections[connection] = _Connection(
             valid=True,
             round_keys=round_keys,
             static_iv=(beats[0].data & (1 << 96) - 1).to_bytes(12, "little"),
             hash_key=int.from_bytes(encrypt_block(round_keys, bytes(16)), "big"),
             key_start=sequence,
+            next_record=next_record,
         )
 
     # segments

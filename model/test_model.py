@@ -511,7 +511,7 @@ def test_malformed_context_load(defect):
     if defect == "short":
         beats = beats[:-1]
     elif defect == "long":
-        beats = beats + [beats[-1]]
+        beats = beats + [beats[-1], beats[-1]]
     elif defect == "keep":
         beats[5] = beats[5]._replace(keep=0x7FFF)
     else:
@@ -522,6 +522,24 @@ def test_malformed_context_load(defect):
     assert engine.register("CONTEXT_LOADS") == 2
     stream = TlsStream(1000, random_plaintexts(22, [10]))
     assert all(error_beats(engine.process(stream.segment(0, 31, KIND_FRESH, 3))))
+
+
+@pytest.mark.parametrize("key, number", [(KEY128, 70000), (KEY256, 0x0123456789ABFFFE)], ids=["aes128", "aes256"])
+def test_load_with_record_number(key, number):
+    stream = TlsStream(5000, random_plaintexts(25, [40, 3, 100]), first_record=number)
+    engine = Engine().enable()
+    load = make_context_load(3, 5000, expand_key(key), STATIC_IV, number)
+    assert len(load.beats) == len(expand_key(key)) + 2
+    assert engine.process(load) == []
+    outputs = send_fresh(engine, stream, [0, 50, len(stream.data)])
+    assert b"".join(packet_bytes(o) for o in outputs) == stream.sealed(expand_key(key), STATIC_IV)
+    assert engine.register("ERROR_STATUS") == 0
+
+    # a load of a new key without the beat starts again at record 0
+    engine.process(make_context_load(3, 9000, expand_key(KEY128), STATIC_IV))
+    fresh = TlsStream(9000, random_plaintexts(26, [20]))
+    assert packet_bytes(send_fresh(engine, fresh, [0, len(fresh.data)])[0]) == \
+        fresh.sealed(expand_key(KEY128), STATIC_IV)
 
 
 def test_load_invalidates_checkpoints():

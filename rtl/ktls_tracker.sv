@@ -409,11 +409,16 @@ module ktls_tracker
   logic [4:0]  load_rounds;
   logic        load_beat_aes256;
   logic [2:0]  invalidate_step;
+  logic [63:0] load_number;
 
   assign load_beat_aes256 = load_beat == 5'd0 ? head_data[96] : load_aes256;
   assign load_rounds = load_beat_aes256 ? 5'd14 : 5'd10;
   assign invalidate = state == TRACK_INVALIDATE;
   assign invalidate_address = {connection, invalidate_step};
+
+  // a good load ends at a count of NR + 2, or of NR + 3 when its last beat
+  // gives the record number, so the low bit of the count tells which
+  assign load_number = load_beat[0] ? end_number : 64'b0;
 
   assign key_write = state == TRACK_LOAD && head_valid && load_beat >= 5'd2 && load_beat <= load_rounds + 5'd1;
   assign key_connection = connection;
@@ -466,8 +471,9 @@ module ktls_tracker
       TRACK_LOAD_WRITE: begin
         conn_enable = 1'b1;
         conn_write = 1'b1;
-        conn_write_data = {1'b0, 15'b0, 16'b0, segment_sequence, 64'b0,
-                           key_context[1].counter_base ^ {32'b0, key_context[0].counter_base[95:0]}};
+        conn_write_data = {1'b0, 15'b0, 16'b0, segment_sequence, load_number,
+                           key_context[1].counter_base ^ {32'b0, key_context[0].counter_base[95:0]} ^
+                           nonce_position(load_number)};
       end
       TRACK_HASH_WAIT: begin
         conn_enable = ring_out_valid && ring_out_hash;
@@ -658,7 +664,8 @@ module ktls_tracker
       error_found[ERROR_CHECKPOINT_MISSING] = 1'b1;
     end
     if (state == TRACK_LOAD && head_valid && head_last &&
-        (load_malformed || head_keep != 16'hFFFF || load_beat != load_rounds + 5'd1)) begin
+        (load_malformed || head_keep != 16'hFFFF ||
+         (load_beat != load_rounds + 5'd1 && load_beat != load_rounds + 5'd2))) begin
       error_found[ERROR_CONTEXT_MALFORMED] = 1'b1;
     end
   end
@@ -893,7 +900,7 @@ module ktls_tracker
             if (load_beat == 5'd0) begin
               load_aes256 <= head_data[96];
             end
-            if (head_keep != 16'hFFFF || load_beat > load_rounds) begin
+            if (head_keep != 16'hFFFF || load_beat > load_rounds + 5'd1) begin
               load_malformed <= 1'b1;
             end
             if (head_last) begin
@@ -946,6 +953,10 @@ module ktls_tracker
     end
     if (state == TRACK_WRITE_NUMBER) begin
       end_number <= {end_high, end_low[15:0]};
+    end
+    // free while a load runs, so it holds the load's last beat
+    if (state == TRACK_LOAD) begin
+      end_number <= head_data[63:0];
     end
   end
 

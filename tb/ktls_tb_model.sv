@@ -433,7 +433,9 @@ package ktls_tb_model;
       return base + position;
     endfunction
 
-    // the context load of this key; another length or a partial last beat makes it malformed
+    // the context load of this key at the key start. The beat after round key NR gives the next
+    // record number. A load of NR + 2 beats leaves it out, and another length or a partial beat
+    // makes the load malformed
     function ktls_packet load_packet(int beats = -1, bit partial_keep = 0);
       logic [63:0] user = descriptor(KIND_LOAD, number, 0, 0, key_start);
       ktls_packet packet = new($sformatf("load c%0d", number), user);
@@ -441,10 +443,19 @@ package ktls_tb_model;
       packet.add_beat({31'b0, aes256, iv});
       for (int r = 0; r + 1 < total; r++) begin
         logic [255:0] filler = random_bits256();
-        packet.add_beat(r < 15 ? cipher.round_key[r] : filler[127:0]);
+        if (r <= cipher.rounds) packet.add_beat(cipher.round_key[r]);
+        else if (r == cipher.rounds + 1) packet.add_beat({64'b0, next_number});
+        else packet.add_beat(filler[127:0]);
       end
       if (partial_keep) packet.keep[packet.keep.size() - 1] = 16'h7fff;
       return packet;
+    endfunction
+
+    // the same key loaded again where the stream ends, at the next record
+    function ktls_packet reload_packet();
+      jump(seq_at(stream_end()));
+      key_start = base;
+      return load_packet(cipher.rounds + 3);
     endfunction
   endclass
 
@@ -592,7 +603,7 @@ package ktls_tb_model;
       if (packet.kind() == KIND_LOAD) begin
         bit aes256 = packet.data[0][96];
         int rounds = aes256 ? 14 : 10;
-        bit good = packet.beats() == rounds + 2;
+        bit good = packet.beats() == rounds + 2 || packet.beats() == rounds + 3;
         foreach (packet.keep[i]) if (packet.keep[i] != 16'hffff) good = 0;
         encryptor[number] = null;
         state[number] = null;
@@ -602,7 +613,8 @@ package ktls_tb_model;
           for (int r = 0; r < 15; r++) keys[r] = r <= rounds ? packet.data[r + 1] : '0;
           cipher.use_round_keys(keys, aes256);
           encryptor[number] = new(cipher, packet.data[0][95:0]);
-          state[number] = encryptor[number].begin_record(0);
+          state[number] = encryptor[number].begin_record(packet.beats() == rounds + 3 ?
+                                                         packet.data[rounds + 2][63:0] : 64'b0);
           next_seq[number] = seq;
         end
         return null;

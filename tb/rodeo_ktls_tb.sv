@@ -1601,11 +1601,13 @@ module rodeo_ktls_tb;
     stream = connection[7];
     stream.start($urandom());
     traffic.send(stream.load_packet(11));
-    traffic.send(stream.load_packet(13));
+    traffic.send(stream.load_packet(14));
+    traffic.send(stream.load_packet(13, 1));
     stream.new_key(1);
     traffic.send(stream.load_packet(12));
-    traffic.send(stream.load_packet(17));
+    traffic.send(stream.load_packet(18));
     traffic.send(stream.load_packet(16, 1));
+    traffic.send(stream.load_packet(17, 1));
     expect_error_status[ERROR_CONTEXT_MALFORMED] = 1'b1;
     void'(traffic.fresh_error(7, 100, ERROR_UNLOADED));
     wait_idle();
@@ -1637,6 +1639,69 @@ module rodeo_ktls_tb;
     fetch_delay_min = 1;
     fetch_delay_max = 8;
     section("a load behind a retransmission that waits for its gap");
+    check_registers();
+
+    // a load that gives the record number, then a load of a new key, which starts at record 0.
+    // The stated numbers lie far from the records sent before, which the host may do
+    intake_gap_percent = 20;
+    sink_stall_percent = 20;
+    traffic.load(9, 0, $urandom());
+    stream = connection[9];
+    for (int i = 0; i < 3; i++) stream.add_record($urandom_range(100, 1));
+    void'(traffic.fresh(9, stream.stream_end()));
+    stream.next_number = 64'd70_000;
+    traffic.send(stream.reload_packet());
+    for (int i = 0; i < 6; i++) stream.add_record($urandom_range(300, 1));
+    while (stream.sent < stream.stream_end()) begin
+      int left = stream.stream_end() - stream.sent;
+      void'(traffic.fresh(9, $urandom_range(left < 400 ? left : 400, 1)));
+    end
+    traffic.load(9, 0, $urandom());
+    connection[9].add_record(200);
+    connection[9].add_record(40);
+    void'(traffic.fresh(9, connection[9].stream_end()));
+    wait_idle();
+    section("AES-128 load of 13 beats at record 70,000, then one of 12 beats");
+    check_registers();
+
+    traffic.load(10, 1, $urandom());
+    stream = connection[10];
+    stream.add_record(50);
+    void'(traffic.fresh(10, stream.stream_end()));
+    stream.next_number = 64'h0123_4567_89AB_FFFE;
+    traffic.send(stream.reload_packet());
+    for (int i = 0; i < 4; i++) stream.add_record(70);
+    void'(traffic.fresh(10, 200));
+    void'(traffic.fresh(10, stream.stream_end() - stream.sent));
+    traffic.load(10, 1, $urandom());
+    connection[10].add_record(100);
+    void'(traffic.fresh(10, connection[10].stream_end()));
+    wait_idle();
+    section("AES-256 load of 17 beats at record 0123456789abfffe, then one of 16 beats");
+    check_registers();
+
+    // 1,500 records, rst_n, and the same key loaded again at record 1,500 (low bits 476)
+    intake_gap_percent = 0;
+    sink_stall_percent = 0;
+    traffic.load(14, 1, $urandom());
+    stream = connection[14];
+    for (int i = 0; i < 1500; i++) stream.add_record(1);
+    while (stream.sent < stream.stream_end()) begin
+      int left = stream.stream_end() - stream.sent;
+      void'(traffic.fresh(14, left < 1448 ? left : 1448));
+    end
+    wait_idle();
+    section("1,500 records of 22 bytes");
+    pulse_resets(1, 0, 0.5 * period_ns);
+    enable_engine();
+    traffic.send(stream.reload_packet());
+    expect_connections[14] = 1'b1;
+    stream.add_record(1);
+    stream.add_record(300);
+    void'(traffic.fresh(14, 22));
+    void'(traffic.fresh(14, stream.stream_end() - stream.sent));
+    wait_idle();
+    section("after rst_n, record 1,500 under the record number that its load gives");
     check_registers();
   endtask
 
