@@ -34,10 +34,10 @@ Resets
      - Any time. The macro synchronizes it to ``lite_clk`` with two flip-flops.
 
 Each reset can be asserted alone. ``rst_n`` alone empties the engine and unloads every connection, so the host must
-load the contexts again before it sends segments. It also ends every packet in progress on both streams: the TX DMA
-must restart with the first beat of a packet, and the transmit path must drop an output packet whose last beat has not
-arrived. A gap response that was in flight is discarded when it arrives. ``lite_rst_n`` alone loses an AXI4-Lite access
-in progress and changes nothing else.
+load the contexts again before it sends segments (section "Streams"). It also ends every packet in progress on both
+streams: the TX DMA must restart with the first beat of a packet, and the transmit path must drop an output packet
+whose last beat has not arrived. A gap response that was in flight is discarded when it arrives. ``lite_rst_n`` alone
+loses an AXI4-Lite access in progress and changes nothing else.
 
 Streams
 -------
@@ -47,6 +47,14 @@ packet carries zeros where its payload could not be encrypted correctly.
 
 The host must load a connection's context only at a record boundary. The rest of a record that was interrupted by a
 load can be sent as retransmissions.
+
+A new key is loaded without the record-number beat, at the sequence of its first record. A connection whose key is
+already in use is loaded again with the same key and IV, at the sequence of its next record and with that record's
+full number in the load's last beat (interface page, section "Context load"). This applies after ``rst_n`` and when a
+connection's context was replaced by another connection's and is loaded again later. A reload without the record
+number would start the key again at record 0, so fresh segments would be encrypted under record numbers that the key
+has already used. The reload's sequence becomes the key start, so a retransmission of a record that starts before it
+can be refused (RETRANSMIT_REFUSED, interface page, section "Retransmission").
 
 Pins
 ----

@@ -126,7 +126,8 @@ Context load
 ------------
 
 A context load (kind 2) sets up one connection. Its descriptor gives the connection and, in [63:32], the TCP sequence
-at which the key's first record starts. That record has record number 0. Bits [21:7] and [31:22] must be zero.
+at which a record starts. For a new key this is the key's first record, which has record number 0. Bits [21:7] and
+[31:22] must be zero.
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +139,24 @@ at which the key's first record starts. That record has record number 0. Bits [2
      - [95:0] static IV, [96] key size (1 for AES-256), [127:97] zero
    * - 1 to NR + 1
      - Round keys 0 to NR, expanded by the host (NR is 10 for AES-128 and 14 for AES-256)
+   * - NR + 2
+     - Optional. [63:0] full record number of the record that starts at the load's sequence, [127:64] zero
 
-A load is therefore 12 beats for AES-128 and 16 beats for AES-256, all full, with ``tlast`` on the last. A load of any
-other length, or with a partial beat, is malformed. The connection is then left unloaded and CONTEXT_MALFORMED is set.
+A load is therefore 12 or 13 beats for AES-128 and 16 or 17 beats for AES-256, all full, with ``tlast`` on the last.
+Without beat NR + 2 the record at the load's sequence has record number 0. A load of any other length, or with a
+partial beat, is malformed. The connection is then left unloaded and CONTEXT_MALFORMED is set.
 
 A load is held at the intake (``seg_tready`` low) until the payload FIFO is empty and the cipher ring, GHASH unit and
 fetch port are idle, so no earlier segment is encrypted with the new key. The engine then writes the round keys,
-computes H, sets the record context (next record number 0, record start at the load's sequence), invalidates the
-connection's eight checkpoints and marks the connection loaded. Packets behind the load wait until this is done. A
-load never produces output.
+computes H, sets the record context (next record number from beat NR + 2 or else 0, record start at the load's
+sequence), invalidates the connection's eight checkpoints and marks the connection loaded. The load's sequence becomes
+the connection's key start (section "Retransmission"). Packets behind the load wait until this is done. A load never
+produces output.
+
+A connection whose key is already in use is loaded again with the same key and IV and with beat NR + 2. The stated
+record number gives the nonce of the record at the load's sequence, and the low 10 bits in the descriptors of later
+fresh segments are extended around it. A load without beat NR + 2 starts the record numbers at 0 and is therefore for
+a new key only.
 
 A connection that is loaded again in the middle of a record loses the GHASH state of that record, because the load
 invalidates the checkpoints that hold it. The host must therefore load a connection only at a record boundary, or send

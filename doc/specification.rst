@@ -169,10 +169,11 @@ size on the wire (L + 5) in bits [14:0]. With bit 15 clear the size is not yet k
 high length byte when the checkpoint falls after it.
 
 A segment reads word A and then word B. Word A goes straight into the segment context that the counter generator
-reads, so the generator only XORs in the block counter. Its latest-checkpoint fields let a fresh segment that continues
-from the newest checkpoint start without a search. A good fresh segment writes both words back at its end. A context
-load writes word A with no valid checkpoint, record number 0 and round key 0 XORed with the static IV, and word B with
-H, its own sequence as the key start, a clear flag and slot 7, so the first write-back goes to slot 0.
+reads, so the generator only XORs in the block counter. Its latest-checkpoint fields let a fresh segment that
+continues from the newest checkpoint start without a search. A good fresh segment writes both words back at its end. A
+context load writes word A with no valid checkpoint, the record number of its last beat (0 when the load has no such
+beat) and round key 0 XORed with the static IV and that record number, and word B with H, its own sequence as the key
+start, a clear flag and slot 7, so the first write-back goes to slot 0.
 
 The valid and key-size bits of the 32 connections are flip-flops, so ``rst_n`` unloads every connection at once. The
 checkpoint SRAMs hold eight checkpoints for each connection: a 128-bit accumulator in the 256x128 macro, and in the
