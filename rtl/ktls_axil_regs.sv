@@ -61,6 +61,7 @@ module ktls_axil_regs (
   endfunction
 
   logic                 core_in_reset;
+  logic                 register_reset;
   logic                 aw_held;
   logic [11:0]          aw_address;
   logic                 w_held;
@@ -93,6 +94,11 @@ module ktls_axil_regs (
   always_ff @(posedge lite_clk) begin
     core_in_reset <= reset;
   end
+
+  // the registers enter reset one lite_clk edge late, once the copy is set and
+  // the ready outputs have fallen, so no request is taken at a lite_clk edge at
+  // which they are in reset
+  assign register_reset = reset && core_in_reset;
 
   // handshake outputs
   assign axil_awready = !aw_held && !core_in_reset && !lite_reset;
@@ -131,8 +137,9 @@ module ktls_axil_regs (
   end
 
   // write launch and response
-  // the launch looks at the clk reset itself because the lite_clk copy lags it,
-  // and a write launched into a reset in force would be answered OKAY and lost.
+  // a write is launched only while the clk domain is out of reset. the registers
+  // follow that reset one lite_clk edge late, so they are not in reset at the
+  // clk edge after the launch, at which the write lands
   assign write_launch = aw_held && w_held && !b_pending && !reset;
   assign write_decode = decode(aw_address);
 
@@ -223,14 +230,14 @@ module ktls_axil_regs (
   // w_data is not reloaded before the lite_clk edge after the launch, so the
   // pulse cycle reads it directly.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (register_reset)
       engine_enable <= 1'b0;
     else if (write_strobe[REG_CONTROL])
       engine_enable <= w_data[0];
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (register_reset)
       fetch_timeout <= FETCH_TIMEOUT_RESET;
     else if (write_strobe[REG_FETCH_TIMEOUT])
       fetch_timeout <= w_data[15:0];
@@ -240,7 +247,7 @@ module ktls_axil_regs (
   assign error_clear = write_strobe[REG_ERROR_STATUS] ? w_data[7:0] : '0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (register_reset)
       error_status <= '0;
     else
       error_status <= (error_status & ~error_clear) | error_event;
@@ -258,7 +265,7 @@ module ktls_axil_regs (
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     ktls_event_counter u_counter (
       .clk       (clk),
-      .reset     (reset),
+      .reset     (register_reset),
       .clear     (write_strobe[REG_FIRST_COUNTER + index]),
       .increment (counter_event[index]),
       .count     (counter_value[index])
@@ -266,7 +273,7 @@ module ktls_axil_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (register_reset)
       connections <= '0;
     else
       connections <= connection_valid;
