@@ -61,6 +61,7 @@ module ktls_fetch_port (
   logic [4:0]   fill_bytes;
   logic         blocked;
   logic         hold;
+  logic         response_kept;
   logic         beat_taken;
   logic         gap_complete;
   logic         gap_valid_next;
@@ -95,6 +96,12 @@ module ktls_fetch_port (
     end
   end
 
+  // the input register kept its beat at the last edge, so that beat was taken
+  // at an earlier edge
+  always_ff @(posedge clk) begin
+    response_kept <= hold;
+  end
+
   always_ff @(posedge clk) begin
     if (fetch_rsp_ready) begin
       response_data <= fetch_rsp_data;
@@ -107,11 +114,14 @@ module ktls_fetch_port (
   // request not yet accepted, or no beat of its response in the input register.
   // cycles in which a data beat waits for the ring are the engine's own and are
   // not counted. a count that is reached before acceptance ends the request
-  // once it is accepted, since a presented request is never withdrawn
+  // once it is accepted, since a presented request is never withdrawn.
+  // a beat kept in the input register from an earlier edge meets the time-out
+  // only after a write of FETCH_TIMEOUT. it was taken before the ending cycle,
+  // so it is handled first, and a last beat then answers the request
   assign open = state == PORT_ECHO || state == PORT_RECEIVE;
   assign waiting = state == PORT_REQUEST || state == PORT_ACCEPTED || state == PORT_ECHO ||
                    (state == PORT_RECEIVE && !response_valid);
-  assign expired = open && timeout != 16'd0 && elapsed >= timeout;
+  assign expired = open && timeout != 16'd0 && elapsed >= timeout && !(response_valid && response_kept);
 
   // a request that the responder leaves unaccepted past the time-out stays
   // presented, and is shown to software through the time-out event until it
