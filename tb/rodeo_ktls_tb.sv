@@ -141,6 +141,7 @@ module rodeo_ktls_tb;
   logic clk_sync = '0;
   logic lite_sync_meta = '0;
   logic lite_sync = '0;
+  logic clk_sync_lite = '0;
   bit reset_monitor = 0;
   bit bench_live = 0;
   bit garbage = 0;
@@ -164,8 +165,48 @@ module rodeo_ktls_tb;
       check(!(axil_arvalid && axil_arready), "AR accepted while the lite_clk domain is in reset");
       check(!(axil_rvalid && axil_rready), "R sent while the lite_clk domain is in reset");
     end
+
+    // the registers follow the clk domain into reset one lite_clk edge late, so the
+    // ports cannot show their reset and it is modelled here from the page
+    if (reset_monitor && !clk_sync && !clk_sync_lite) begin
+      check(!(axil_awvalid && axil_awready), "AW accepted while the registers are in reset");
+      check(!(axil_wvalid && axil_wready), "W accepted while the registers are in reset");
+      check(!(axil_arvalid && axil_arready), "AR accepted while the registers are in reset");
+    end
+    clk_sync_lite <= clk_sync;
     lite_sync_meta <= lite_rst_n;
     lite_sync <= lite_sync_meta;
+  end
+
+  // FETCH_TIMEOUT after each clk edge as the page gives it: a write takes effect in the
+  // clk cycle in which axil_bvalid rises, and never while the registers are in reset
+  bit timeout_model_live = 0;
+  longint unsigned clk_release_edge = 0;
+  bit clk_release_lite = 0;
+  bit clk_sync_before = 0;
+  logic [15:0] timeout_model = '0;
+  logic [15:0] timeout_model_written = '0;
+  logic [15:0] timeout_model_after[longint unsigned];
+  bit bvalid_before = 0;
+
+  always @(posedge clk) begin
+    if (timeout_model_live) begin
+      bit effect;
+      effect = axil_bvalid && !bvalid_before;
+      if (!clk_sync && !clk_sync_lite) begin
+        check(!effect, "a write took effect at an edge at which the registers are in reset");
+        timeout_model = 16'h1000;
+      end else if (effect) begin
+        timeout_model = timeout_model_written;
+      end
+      timeout_model_after[cycle] = timeout_model;
+    end
+    if (clk_sync && !clk_sync_before) begin
+      clk_release_edge = cycle;
+      clk_release_lite = lite_clk;
+    end
+    clk_sync_before = clk_sync;
+    bvalid_before = axil_bvalid;
   end
 
   // segment intake
@@ -378,7 +419,7 @@ module rodeo_ktls_tb;
   // fetch responder
   typedef enum int {FETCH_NORMAL, FETCH_LOSE, FETCH_LATE, FETCH_SHORT, FETCH_LONG, FETCH_EMPTY,
                     FETCH_STALE_FIRST, FETCH_PREVIOUS_FIRST, FETCH_AT_TIMEOUT, FETCH_STALE_AT_TIMEOUT,
-                    FETCH_STALE_PAUSED, FETCH_DATA_AT_TIMEOUT, FETCH_PAUSED} fetch_mode_t;
+                    FETCH_STALE_PAUSED, FETCH_DATA_AT_TIMEOUT, FETCH_PAUSED, FETCH_PLANNED} fetch_mode_t;
 
   class fetch_response;
     logic [63:0] data[$];
@@ -390,6 +431,7 @@ module rodeo_ktls_tb;
     int pause = 0;
     int pause_beat = 1;
     bit stale = 0;
+    longint unsigned beat_from[$];
   endclass
 
   class gap_expectation;
@@ -428,6 +470,8 @@ module rodeo_ktls_tb;
   fetch_response timed_response;
   longint unsigned timed_edge = 0;
   longint unsigned timed_end = 0;
+  int fetch_beat_plan[$];
+  longint unsigned response_last_cycle = 0;
   bit stale_on_sight = 0;
   bit request_waiting = 0;
   logic [63:0] waiting_word = '0;
@@ -576,6 +620,12 @@ module rodeo_ktls_tb;
       reply.pause_beat = 5;
       reply.pause = expect_timeout + fetch_late_delay;
     end
+
+    // each beat presented from its planned edge after acceptance
+    if (mode == FETCH_PLANNED) begin
+      reply.start_cycle = cycle + fetch_beat_plan[0] - 1;
+      foreach (fetch_beat_plan[i]) reply.beat_from.push_back(cycle + fetch_beat_plan[i]);
+    end
     reply.data.push_back(word);
     reply.keep.push_back(8'hff);
     first = stream == null ? -1 : int'(gap_seq - stream.base);
@@ -628,6 +678,7 @@ module rodeo_ktls_tb;
     if (response_beat == response.pause_beat - 1) response.resume_cycle = cycle + response.pause;
     if (response_beat == 1) response.second_cycle = cycle;
     if (response_beat == response.data.size() - 1) begin
+      response_last_cycle = cycle;
       if (response.stale) seen_stale++;
       if (response.stale && record_events) stale_event_cycle.push_back(cycle);
       response = null;
@@ -678,6 +729,9 @@ module rodeo_ktls_tb;
     end else begin
       paused = response != null && response_beat >= response.pause_beat && cycle < response.resume_cycle
                && !(fetch_req_valid && fetch_present_cycle > response.first_cycle);
+      if (response != null && response_beat < response.beat_from.size()) begin
+        paused = paused || cycle + 1 < response.beat_from[response_beat];
+      end
       if (response != null
           && ((fetch_rsp_valid && !fetch_rsp_ready) || (!paused && $urandom_range(99) >= fetch_gap_percent))) begin
         fetch_rsp_valid <= 1'b1;
@@ -916,6 +970,72 @@ module rodeo_ktls_tb;
   task automatic set_timeout(logic [15:0] value);
     write_register(REG_FETCH_TIMEOUT, {16'b0, value});
     expect_timeout = value;
+  endtask
+
+  // a write with its address and data presented together from now, outside the channel
+  // processes, so that its edges can be placed. taken is the edge that took the later of
+  // the two, and rise the lite_clk edge at which axil_bvalid rose
+  task automatic placed_write(logic [11:0] address, logic [31:0] value, output longint unsigned taken,
+                              output longint unsigned rise, output int response);
+    bit address_done = 0;
+    bit data_done = 0;
+    int waited = 0;
+    response = -1;
+    axil_awaddr = address;
+    axil_wdata = value;
+    axil_wstrb = 4'hf;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    while (waited < 200) begin
+      @(posedge lite_clk);
+      waited++;
+      if (axil_bvalid) begin
+        rise = cycle - 2;
+        response = axil_bresp;
+        break;
+      end
+      if (axil_awvalid && axil_awready) address_done = 1;
+      if (axil_wvalid && axil_wready) data_done = 1;
+      if ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready)) taken = cycle;
+      lite_settle();
+      axil_awvalid = !address_done;
+      axil_wvalid = !data_done;
+    end
+    check(response >= 0, $sformatf("placed write of %03h got no response", address));
+    lite_settle();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+  endtask
+
+  task automatic placed_read(logic [11:0] address, output longint unsigned taken, output logic [31:0] value,
+                             output int response);
+    bit address_done = 0;
+    int waited = 0;
+    response = -1;
+    axil_araddr = address;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    while (waited < 200) begin
+      @(posedge lite_clk);
+      waited++;
+      if (axil_rvalid) begin
+        value = axil_rdata;
+        response = axil_rresp;
+        break;
+      end
+      if (axil_arvalid && axil_arready) begin
+        address_done = 1;
+        taken = cycle;
+      end
+      lite_settle();
+      axil_arvalid = !address_done;
+    end
+    check(response >= 0, $sformatf("placed read of %03h got no response", address));
+    lite_settle();
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b0;
   endtask
 
   // the bench is idle once nothing has been waiting or moving for 40 cycles
@@ -2192,6 +2312,78 @@ module rodeo_ktls_tb;
       section("retransmitted segment alone after rst_n and a reload leaves as LENGTH_MISMATCH");
       check_registers();
     end
+
+    // a register write and read at every offset of rst_n alone, at its minimum length and longer
+    for (int offset = -3; offset <= 5; offset++) write_across_reset(offset, 4);
+    for (int offset = 0; offset <= 1; offset++) write_across_reset(offset, 9);
+    enable_engine();
+    check_registers();
+  endtask
+
+  // a write of FETCH_TIMEOUT presented two lite_clk edges before edge A, a read of it
+  // presented just after A, and rst_n alone, first sampled low at clk edge A + offset. No
+  // request is taken while the registers are in reset (the monitor), the write takes
+  // effect in the cycle in which axil_bvalid rises, and the read returns the register as
+  // the page gives it. A request held by the reset is taken at the second lite_clk edge at
+  // or after the first clk edge out of reset
+  function automatic string near_a(longint edge_number, longint anchor);
+    longint difference = edge_number - anchor;
+    return difference < 0 ? $sformatf("A-%0d", -difference) : $sformatf("A+%0d", difference);
+  endfunction
+
+  task automatic write_across_reset(int offset, int length);
+    logic [15:0] written = 16'h0500 + 16'(offset + 8 * length);
+    longint unsigned write_taken = 0;
+    longint unsigned rise = 0;
+    longint unsigned read_taken = 0;
+    longint unsigned first_taken;
+    longint unsigned anchor;
+    logic [31:0] value = '0;
+    logic [31:0] after;
+    logic [15:0] wanted;
+    int write_response;
+    int read_response;
+    set_timeout(16'h0B00 + 16'(offset + 8 * length));
+    timeout_model = expect_timeout;
+    timeout_model_written = written;
+    timeout_model_after.delete();
+    timeout_model_live = 1;
+    @(posedge lite_clk);
+    anchor = cycle + 4;
+    fork
+      begin
+        #(period_ns * (3.3 + offset));
+        rst_n = 1'b0;
+        #(period_ns * length);
+        reset_bench_state();
+        rst_n = 1'b1;
+      end
+      begin
+        #(period_ns * 2.25);
+        placed_write(REG_FETCH_TIMEOUT, {16'b0, written}, write_taken, rise, write_response);
+      end
+      begin
+        #(period_ns * 4.25);
+        placed_read(REG_FETCH_TIMEOUT, read_taken, value, read_response);
+      end
+    join
+    wanted = timeout_model_after.exists(read_taken + 1) ? timeout_model_after[read_taken + 1] : 16'hxxxx;
+    report(write_response == 0 && read_response == 0 && value[15:0] === wanted,
+           $sformatf("rst_n %0d cycles, first sampled low at %s: write taken at %s, bvalid rose at %s, answered %0d; read taken at %s reads %04h, the page gives %04h",
+                     length, near_a(longint'(anchor) + offset, anchor), near_a(write_taken, anchor), near_a(rise, anchor),
+                     write_response, near_a(read_taken, anchor), value[15:0], wanted));
+    repeat (8) @(posedge clk);
+    first_taken = clk_release_edge + (clk_release_lite ? 2 : 3);
+    if (write_taken > clk_release_edge || read_taken > clk_release_edge) begin
+      report((write_taken <= clk_release_edge || write_taken == first_taken)
+             && (read_taken <= clk_release_edge || read_taken == first_taken),
+             $sformatf("requests held by rst_n taken at %s and %s, the clk domain out of reset from %s",
+                       near_a(write_taken, anchor), near_a(read_taken, anchor), near_a(clk_release_edge, anchor)));
+    end
+    read_register(REG_FETCH_TIMEOUT, after);
+    expect_value(after & 32'hffff, {16'b0, timeout_model}, $sformatf("FETCH_TIMEOUT after the reset, offset %0d", offset));
+    expect_timeout = timeout_model;
+    timeout_model_live = 0;
   endtask
 
   // one retransmission whose request times out with a stale response in flight, then the
@@ -2384,6 +2576,66 @@ module rodeo_ktls_tb;
       report(!value[ERROR_GAP_TIMEOUT], $sformatf("FETCH_TIMEOUT %0d: GAP_TIMEOUT clears once the request has ended",
                                                   timeout));
       expect_error_status[ERROR_GAP_TIMEOUT] = 1'b0;
+    end
+  endtask
+
+  // the segment at offset 55 of record 13 of a connection with records of 44 bytes of data
+  // needs the 55 bytes from its record start, whose response beats are first presented at
+  // the planned edges after acceptance. From the same idle state the engine repeats its
+  // timing, so a run without a write gives the edges from queueing to acceptance (lag), from
+  // acceptance to the last beat (last) and how long that beat waits in the port (held, the
+  // edges after it with fetch_rsp_ready low). A run with delay d then places a write of
+  // FETCH_TIMEOUT = 1 that takes effect at edge last + 1 + d. At a delay of -1 the last beat
+  // is taken at the edge that begins the ending cycle, so it is not used
+  task automatic timeout_after_last_beat(int number, int plan[$], bit calibrate, int delay, inout int lag,
+                                         inout int last, inout int held);
+    ktls_packet expected;
+    longint unsigned queued;
+    longint unsigned effect = 0;
+    longint unsigned taken = 0;
+    longint unsigned rise = 0;
+    string window = "";
+    int response = 0;
+    int ready_seen = 0;
+    set_timeout(60);
+    fetch_beat_plan = plan;
+    fetch_plan.push_back(FETCH_PLANNED);
+    @(posedge lite_clk);
+    if (!calibrate && (lag + last + delay) % 2 == 0) @(posedge clk);
+    queued = cycle + 1;
+    lite_settle();
+    expected = traffic.retransmit(number, connection[number].record_first[13] + 55, 10);
+    if (!calibrate && delay < 0) traffic.mark_error(expected, ERROR_GAP_TIMEOUT, 0);
+    effect = queued + longint'(lag + last + 1 + delay);
+    fork
+      if (!calibrate) begin
+        while (cycle + 5 < effect) @(posedge clk);
+        lite_settle();
+        placed_write(REG_FETCH_TIMEOUT, 32'h1, taken, rise, response);
+        expect_timeout = 1;
+      end
+      begin
+        while (!(response_last_cycle > queued && cycle > response_last_cycle)) @(posedge clk);
+        while (ready_seen < 2 && window.len() < 12) begin
+          window = {window, fetch_rsp_ready ? "1" : "0"};
+          if (fetch_rsp_ready) ready_seen++;
+          @(posedge clk);
+        end
+      end
+    join
+    wait_idle();
+    if (calibrate) begin
+      lag = int'(fetch_last_cycle - queued);
+      last = int'(response_last_cycle - fetch_last_cycle);
+      held = 0;
+      while (held < window.len() && window[held] == "0") held++;
+      report(held > 0, $sformatf("c%0d: request taken %0d edges after the segment was queued, last beat %0d edges after that and held for %0d edges (fetch_rsp_ready %s)",
+                                 number, lag, last, held, window));
+    end else begin
+      report(fetch_last_cycle - queued == lag && response_last_cycle - fetch_last_cycle == last
+             && (delay < 0 || window[delay] == "0") && taken + 3 == effect && rise + 1 == effect && response == 0,
+             $sformatf("c%0d: last beat taken at edge %0d and held (fetch_rsp_ready %s), FETCH_TIMEOUT = 1 taken at %0d with bvalid rising at %0d, in effect from %0d",
+                       number, response_last_cycle, window, taken, rise, effect));
     end
   endtask
 
@@ -2667,6 +2919,32 @@ module rodeo_ktls_tb;
     void'(traffic.retransmit(17, 300, 321));
     wait_idle();
     section("response to a request cut by rst_n is discarded on the same gap");
+    check_registers();
+
+    // a write of FETCH_TIMEOUT = 1 that takes effect at the edge that takes the last beat of a
+    // 55-byte gap, or at one of the edges after it while that beat waits in the port behind a
+    // gap beat, for AES-128 and AES-256
+    intake_gap_percent = 0;
+    sink_stall_percent = 0;
+    for (int number = 3; number <= 4; number++) begin
+      traffic.load(number, number == 4, $urandom());
+      stream = connection[number];
+      for (int i = 0; i < 16; i++) stream.add_record(44);
+      for (int i = 0; i < 16; i++) void'(traffic.fresh(number, stream.record_size[i]));
+    end
+    wait_idle();
+    for (int number = 3; number <= 4; number++) begin
+      int plan[$] = '{1, 2, 3, 4, 14, 15, 18, 19};
+      int lag = 0;
+      int last = 0;
+      int held = 0;
+      timeout_after_last_beat(number, plan, 1, 0, lag, last, held);
+      for (int delay = -1; delay < held && delay < 8; delay++) begin
+        timeout_after_last_beat(number, plan, 0, delay, lag, last, held);
+      end
+    end
+    set_timeout(16'h1000);
+    section("a request whose last beat was taken before a lowered FETCH_TIMEOUT is answered");
     check_registers();
   endtask
 

@@ -194,6 +194,15 @@ module axil_regs_tb;
   always @(posedge lite_clk)
     lite_copy <= clk_edges;
 
+  // the registers are in reset at a clk edge while the clk reset is high and was
+  // already high at the last lite_clk edge before it
+  bit          reset_at_lite_edge = 1'b1;
+  bit          registers_reset;
+  bit          model_known = 1'b0;
+
+  always @(posedge lite_clk)
+    reset_at_lite_edge <= (reset !== 1'b0);
+
   always @(negedge clk) begin
     logic [11:0] address;
     logic [31:0] data;
@@ -202,6 +211,8 @@ module axil_regs_tb;
 
     if (lite_clk && lite_copy != clk_edges - 32'd1)
       fail("lite_clk edge sampled a clk register after its update");
+
+    registers_reset = (reset === 1'b1) && reset_at_lite_edge;
 
     // no handshake output while the lite_clk logic is in reset
     if (lite_reset === 1'b1 && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid))
@@ -227,6 +238,10 @@ module axil_regs_tb;
       phase_before_edge[5] = dut.r_pending;
       phase_before_edge[6] = (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready);
       phase_before_edge[7] = (axil_bvalid && axil_bready) || (axil_rvalid && axil_rready);
+
+      if (registers_reset && ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) ||
+                              (axil_arvalid && axil_arready)))
+        fail("request taken at a lite_clk edge at which the registers are in reset");
 
       // every request is taken at the first edge after lite reset
       if (lite_reset === 1'b0 && lite_reset_before_edge) begin
@@ -310,8 +325,8 @@ module axil_regs_tb;
       end
     end
 
-    // outputs against the model
-    if (reset === 1'b0 && (engine_enable !== model_enable || fetch_timeout !== model_timeout))
+    // outputs against the model, which show when the registers are in reset
+    if (model_known && (engine_enable !== model_enable || fetch_timeout !== model_timeout))
       fail($sformatf("controls %0d/0x%04h, model %0d/0x%04h", engine_enable, fetch_timeout, model_enable, model_timeout));
 
     if (counter_event != '0 || error_event != '0) begin
@@ -323,7 +338,8 @@ module axil_regs_tb;
 
     // model update
     previous_reset = (reset !== 1'b0);
-    if (reset === 1'b1) begin
+    if (registers_reset) begin
+      model_known = 1'b1;
       model_enable = 1'b0;
       model_timeout = 16'h1000;
       model_errors = '0;
@@ -1027,7 +1043,8 @@ module axil_regs_tb;
     check(done && response == OKAY && fetch_timeout == 16'h0222 && writes_at_reset_edge == cleared_before,
           "queued write applied after the clk reset");
 
-    // a write whose pulse meets the first clk reset cycle is cleared with the rest
+    // a write whose pulse meets the first clk reset cycle takes effect, and the registers'
+    // reset that follows clears it with the rest
     wait (reset === 1'b0);
     lite_step();
     fork
