@@ -39,6 +39,13 @@ must restart with the first beat of a packet, and the transmit path must drop an
 arrived. A gap response that was in flight is discarded when it arrives. ``lite_rst_n`` alone loses an AXI4-Lite access
 in progress and changes nothing else.
 
+``rst_n`` alone also returns the registers to their reset values, one ``lite_clk`` edge after the engine, and the
+AXI4-Lite port takes no address or data while they are in reset. A write answered just before they enter reset is
+reset with them, and a write that is still waiting is completed after the reset. The host must therefore write
+CONTROL, and any other register that it set, again after the reset. The port takes requests again from the second
+``lite_clk`` edge at or after the first ``clk`` edge at which the engine is out of reset (interface page, section
+"Resets").
+
 Streams
 -------
 
@@ -47,6 +54,9 @@ packet carries zeros where its payload could not be encrypted correctly.
 
 The host must load a connection's context only at a record boundary. The rest of a record that was interrupted by a
 load can be sent as retransmissions.
+
+FETCH_TIMEOUT can be written while a gap request is open. A lower value never ends a request whose last response beat
+was taken before the edge at which the write takes effect, so that gap is used.
 
 Pins
 ----

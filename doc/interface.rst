@@ -235,7 +235,9 @@ does not restart the count, which therefore limits the responder's total delay o
 
 The request ends with GAP_TIMEOUT in the first cycle that begins with the count at FETCH_TIMEOUT or above, but not
 before the second cycle after the edge that accepts it. A beat taken at the edge that begins the ending cycle is not
-used. An echo beat is then stale and counts once in STALE_FETCH, and the rest of a response that has already started
+used. A beat taken before that edge that still waits in the port, because a gap beat waits for the cipher ring, is
+used. The request then ends in the cycle after the one in which that beat is handled, or is answered if the beat is its
+last. Only a write of FETCH_TIMEOUT while the request is open can begin the ending cycle while such a beat waits. An echo beat is then stale and counts once in STALE_FETCH, and the rest of a response that has already started
 is discarded without a count. The end of a request never ends the discard of a stale response, so a stale response
 that is being discarded when the request ends is still discarded up to and including its last beat, and counts once.
 A request that is accepted at its first edge and never answered therefore ends in the FETCH_TIMEOUT-th cycle after
@@ -326,21 +328,62 @@ outputs change only just after a clock edge.
      - The AXI4-Lite handshake state is cleared and an access in progress is lost. No register and no engine state
        changes. ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and ``axil_rvalid`` are low.
 
-The minimum length covers two edges to pass the synchronizer and two more with the logic in reset.
+The minimum length covers two edges to pass the synchronizer and two more with the logic in reset. At that length
+the registers are in reset for two or three ``clk`` edges.
 
-While ``rst_n`` alone holds the registers in reset, the AXI4-Lite port accepts no new request, and a request that was
-accepted before is completed after the reset, so no write is answered OKAY and then lost. A write that has reached the
-``clk`` domain when ``lite_rst_n`` alone is asserted takes effect even though its response is lost. An address or data
-beat on its own is lost with the reset. A packet cut by
-``rst_n`` is never completed. The TX DMA must restart with a first beat, and the transmit path must discard the
-partial output packet. The first transfer after a reset can complete at the first edge after the synchronizer output
-rises.
+The registers are in the ``clk`` domain, but they follow ``rst_n`` one ``lite_clk`` edge late. They are in reset at a
+``clk`` edge at which the ``clk`` domain is in reset and was already in reset at the last ``lite_clk`` edge before it,
+and they leave reset together with the rest of the ``clk`` domain. ``axil_awready``, ``axil_wready`` and
+``axil_arready`` are low at the ``lite_clk`` edge after each ``lite_clk`` edge at which the ``clk`` domain is in reset,
+so no address or data is taken at an edge at which the registers are in reset. A write whose address and data
+have both been taken is passed to the ``clk`` domain only at a ``lite_clk`` edge at which the ``clk`` domain is out of
+reset, and ``axil_bvalid`` rises at that edge. The write takes effect at the next ``clk`` edge, at which the registers
+are never in reset. A write whose ``axil_bvalid`` rises before the registers enter reset has therefore taken effect
+and is reset with them, and a write that has not been passed when the ``clk`` domain enters reset takes effect, and is
+answered, after the reset. A read
+returns the registers as they are at the edge that samples them, which can be their reset values. ``rst_n`` does not
+hold ``axil_bvalid`` or ``axil_rvalid``.
+
+A write that has reached the ``clk`` domain when ``lite_rst_n`` alone is asserted takes effect even though its response
+is lost. An address or data beat on its own is lost with the reset. A packet cut by ``rst_n`` is never completed. The
+TX DMA must restart with a first beat, and the transmit path must discard the partial output packet.
+
+After a reset, a port can complete its first transfer at the edge below. Edge C is the first ``clk`` edge at which
+the ``clk`` synchronizer output is high again, and edge L the first ``lite_clk`` edge at which the ``lite_clk``
+synchronizer output is high again. A port that a reset does not hold keeps transferring through it. The fetch request
+and the output carry only work of segments taken after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Port
+     - After ``rst_n`` alone
+     - After ``lite_rst_n`` alone
+     - After both
+   * - Segment intake
+     - The ``clk`` edge after a write of 1 to CONTROL takes effect
+     - Not held
+     - As after ``rst_n`` alone
+   * - Fetch request, fetch response and output
+     - C
+     - Not held
+     - C
+   * - AXI4-Lite address and data
+     - The second ``lite_clk`` edge at or after C
+     - L
+     - The later of the two
+   * - AXI4-Lite responses
+     - Not held
+     - After a request
+     - After a request
 
 Registers
 ---------
 
 Addresses are byte addresses of 32-bit words. ``axil_wstrb`` is ignored, so a write always writes the whole word.
-Every register lives in the ``clk`` domain and is reset by ``rst_n``.
+Every register lives in the ``clk`` domain and is reset by ``rst_n``, one ``lite_clk`` edge after the rest of the
+domain (section "Resets").
 
 .. list-table::
    :header-rows: 1

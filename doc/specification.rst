@@ -216,7 +216,10 @@ time-out count and the response beats keep their order at the pins.
 
 The time-out counter is cleared while the port is idle and counts the cycles in which the port waits on the TX DMA.
 A request ends with GAP_TIMEOUT once it has been accepted and the count has reached FETCH_TIMEOUT. After a failure
-the rest of the gap is delivered as zero beats marked as errors.
+the rest of the gap is delivered as zero beats marked as errors. A beat that the input register kept at the last edge
+holds the time-out off until it is handled, because it was taken before the ending cycle. The count stands still
+while a beat waits, so only a write of FETCH_TIMEOUT can bring the time-out on in such a cycle. One flip-flop keeps
+the previous value of the register that drives ``fetch_rsp_ready`` low for this.
 
 A stale response is dropped with a discard flag, which a stale echo beat sets and the response's last beat clears. The
 beats in between are neither counted nor used. When a request ends in the middle of its own response, the flag is set
@@ -396,6 +399,15 @@ Each reset is synchronized for assertion and release by two flip-flops without a
 assertion would reach the flip-flops of one domain at different times and could corrupt registers of the running
 domain that they feed over the 1 ns paths, and it would move the handshake outputs outside their port budgets. Every
 flip-flop but the synchronizers resets synchronously, because the ASAP7 scan flip-flop has no asynchronous reset.
+
+The AXI4-Lite ready outputs must come from ``lite_clk`` flip-flops to meet their 1.1 ns output budget, so they are
+gated by a ``lite_clk`` copy of the ``clk`` reset, which rises at the first ``lite_clk`` edge at which that reset is
+high. The registers take the
+``clk`` reset ANDed with that copy, so they enter reset only after the readies have fallen, and a write passed to the
+``clk`` domain at a ``lite_clk`` edge with the ``clk`` reset low lands at the next ``clk`` edge, before them. A write
+launched at the ``lite_clk`` edge after which the first synchronizer stage has seen ``rst_n`` low still lands and is
+then reset with the registers. Keeping its value would need either that stage's output, which feeds only the second
+stage, to hold the launch, or an effect after the reset, later than the cycle in which ``axil_bvalid`` rises.
 
 The modes are ``func`` and ``shift``. Scan replaces every flip-flop but the synchronizers, in eight chains stitched by
 location, with the ``lite_clk`` flip-flops on their own chain.
