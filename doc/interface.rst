@@ -148,14 +148,15 @@ A load is therefore 12 or 13 beats for AES-128 and 16 or 17 beats for AES-256, a
 Without beat NR + 2 the record at the load's sequence has record number 0. A load of any other length, or with a
 partial beat, is malformed. The connection is then left unloaded and CONTEXT_MALFORMED is set.
 
-The intake takes at most a load's first two beats and then holds ``seg_tready`` low until the payload FIFO is empty and
-the cipher ring, GHASH unit and fetch port are idle, so no earlier segment is encrypted with the new key. The engine
-then writes the round keys, computes H, sets the record context (next record number from beat NR + 2 or else 0, record
-start at the load's sequence), invalidates the connection's eight checkpoints and marks the connection loaded. The
-load's sequence becomes the connection's key start (section "Retransmission"). Packets behind the load wait until this
-is done. A load never produces output. The connection's bit in CONNECTIONS is cleared when the engine starts on the
-load, before any round key is written, and set when a good load finishes, so a connection that is loaded again reads as
-unloaded while its load runs.
+The intake takes at most a load's first two beats and then holds ``seg_tready`` low until the payload FIFO is empty
+and the cipher ring, GHASH unit and fetch port are idle, so no earlier segment is encrypted with the new key. The
+engine then writes the round keys, computes H, sets the record context (next record number from beat NR + 2 or else 0,
+record start at the load's sequence), invalidates the connection's eight checkpoints and marks the connection loaded.
+The load's sequence becomes the connection's key start (section "Retransmission"). Packets behind the load wait until
+this is done. A load never produces output. A good load is counted in CONTEXT_LOADS, and its connection's bit in
+CONNECTIONS is set, within 30 ``clk`` cycles of the edge that takes its last beat. The connection's bit in CONNECTIONS
+is cleared when the engine starts on the load, before any round key is written, and set when a good load finishes, so
+a connection that is loaded again reads as unloaded while its load runs.
 
 A connection whose key is already in use is loaded again with the same key and IV and with beat NR + 2. The stated
 record number gives the nonce of the record at the load's sequence, and the low 10 bits in the descriptors of later
