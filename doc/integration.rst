@@ -169,8 +169,9 @@ Release
 ~~~~~~~
 
 ``make release`` copies the views that the chip receives into a folder of the repository, one for each release:
-``views/`` for release 1.0.1 and ``views-1.1/`` for release 1.1 (``RELEASE_DIR``). The files are first written to the
-build folder's ``release``, where sign-off compares them with the committed ones.
+``views/`` for release 1.0.1, ``views-1.1/`` for release 1.1 and ``views-1.2/`` for release 1.2 (``RELEASE_DIR``, by
+default ``views-1.2``). The files are first written to the build folder's ``release``, where sign-off compares them
+with the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,24 @@ the clock tree stay as they are. The abstract and the pin-order file in ``views-
 for their first line, which ``eco/same_views.sh`` checks. The Liberty models, the netlist, the constraints of each mode
 and the GDS are written again from the ECO's database by the same scripts, except the netlist, which
 ``eco/final.tcl`` writes. The chip can take the new views in place of the old ones without a new floorplan.
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a new layout of the whole macro from repaired RTL, on the same outline, pin placement and power grid.
+The chip must take all of its views together, because the abstract's obstructions, the models, the netlist and the
+GDS are written again from the new database. It changes what is seen at the ports as follows:
+
+- A context load can carry one more beat that gives the record number at which a connection resumes (interface page,
+  section "Context load"). A load without it starts at record 0 as before, so a host that never reloads a connection
+  in the middle of its key's life needs no change.
+- After ``rst_n`` alone, the registers enter reset one ``lite_clk`` edge after the rest of the engine, and the AXI4-Lite
+  port takes no address or data while they are in reset. A write that is still waiting when the reset begins is
+  completed after it, and a write answered before the registers enter reset is reset with them (interface page,
+  section "Resets").
+- A gap request whose last response beat has been taken is answered, even when FETCH_TIMEOUT is lowered before the
+  engine has used that beat.
+- The header bytes of a retransmitted segment's first record that are in the segment itself are checked, so such a
+  segment with a bad header leaves as an error with HEADER_BAD set.
+- A segment that ends exactly at a record's first tag byte, or whose zeroed last beat follows the end of a record's
+  data, no longer stalls the next context load or retransmission.
