@@ -10,6 +10,14 @@ read_spef $::env(BUILD)/6_final.spef
 # write_timing_model adds a port's driving cell to every arc from it, and the chip times its own drivers, so the
 # SDC is read with set_driving_cell turned off
 proc set_driving_cell {args} {}
+set input_clocks {}
+proc set_input_delay {args} {
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  foreach port [lindex $args end] {
+    dict set ::input_clocks [get_full_name $port] $clock
+  }
+  sta::set_input_delay {*}$args
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -22,4 +30,82 @@ set corner $::env(VIEW_CORNER)
 set model $::env(BUILD)/views/$::env(DESIGN_NAME)_$corner.lib
 file mkdir [file dirname $model]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $model.partial
+
+# check arcs with the derates
+# write_timing_model sets the SDC's derates aside, so every setup and hold arc is timed again with them, as
+# write_timing_model times it: data from an edge at the input against the clock at the register, late data and early
+# clock for setup and the reverse for hold. The clock-to-output arcs stay nominal, because one table serves both the
+# chip's early and its late analysis, and the chip derates them as it derates any cell.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict lappend clock_ports [get_name $clock] [get_full_name $source]
+  }
+}
+set margins {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in [concat {*}[dict values $clock_ports]]} continue
+  # an input without a delay in the SDC (the resets) starts from the first clock's edge, which also lies at zero
+  set clock [lindex [all_clocks] 0]
+  if {[dict exists $input_clocks $name]} {
+    set clock [dict get $input_clocks $name]
+  }
+  sta::set_input_delay -clock $clock 0 $port
+  foreach edge {rise fall} {
+    foreach end [find_timing_paths -${edge}_from $port -path_delay min_max] {
+      set capture [$end target_clk]
+      if {$capture eq "NULL"} continue
+      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      set latency [sta::time_sta_ui [$end target_clk_delay]]
+      set check [sta::time_sta_ui [$end margin]]
+      if {[$end min_max] eq "max"} {
+        set kind setup
+        set margin [expr {$arrival - $latency + $check}]
+      } else {
+        set kind hold
+        set margin [expr {$latency - $arrival + $check}]
+      }
+      foreach related [dict get $clock_ports [get_name $capture]] {
+        set key [list $name $related $kind $edge]
+        if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+          dict set margins $key $margin
+        }
+      }
+    }
+  }
+}
+
+set file [open $model.partial]
+set text [read $file]
+close $file
+set lines {}
+set pin ""
+set related ""
+set type ""
+set table ""
+set replaced 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set type ""
+  }
+  regexp {^\s*related_pin\s*:\s*"?([^";]+)} $line -> related
+  regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+  regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table
+  if {[regexp {^(setup|hold)_} $type -> kind] && [regexp {^(rise|fall)_constraint$} $table -> edge]
+      && [regexp {^(\s*values\(")[^"]*("\).*)$} $line -> head tail]} {
+    set key [list $pin $related $kind $edge]
+    if {![dict exists $margins $key]} {
+      error "no $kind path from $pin ($edge) to a register on $related in the derated analysis"
+    }
+    set line $head[format %.5f [dict get $margins $key]]$tail
+    incr replaced
+  }
+  lappend lines $line
+}
+puts "$corner: $replaced check arcs taken with the derates"
+
+set file [open $model.partial w]
+puts -nonewline $file [join $lines \n]
+close $file
 file rename -force $model.partial $model
