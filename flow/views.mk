@@ -53,7 +53,8 @@ model-match: models
 	  $(OPENROAD) scripts/model_match.tcl || status=1;) \
 	exit $$status
 
-# a fast model with the slow clock-to-output and an abstract one row short must fail both checks
+# a fast model with the slow clock-to-output and an abstract one row short must fail both checks, and a slow model
+# written without the derates must fail the model match
 views-check-fails: view-files
 	@if VIEWS_EDIT=tests/cases/stale_views.tcl $(OPENROAD) scripts/check_views.tcl > $(BUILD)/logs/check_views_stale.log 2>&1; then \
 	  echo "check_views passed stale views"; exit 1; \
@@ -65,7 +66,12 @@ views-check-fails: view-files
 	  echo "model_match passed a stale fast model"; exit 1; \
 	fi
 	@grep -m 3 "FAIL model ff: .* output" $(BUILD)/logs/model_match_stale.log
-	@echo "check_views and model_match failed on the stale views, as they must"
+	@if VIEWS_EDIT=tests/cases/nominal_model.tcl VIEW_CORNER=ss VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    $(OPENROAD) scripts/model_match.tcl > $(BUILD)/logs/model_match_nominal.log 2>&1; then \
+	  echo "model_match passed a slow model without derates"; exit 1; \
+	fi
+	@grep -m 3 "FAIL model ss: [^ ]* \(setup\|hold\) " $(BUILD)/logs/model_match_nominal.log
+	@echo "check_views and model_match failed on the stale views and model_match on the model without derates, as they must"
 
 # the pin-order file, the abstract and the database pin by pin
 check-pin-order: abstract pin-order

@@ -8,12 +8,6 @@ set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set views $::env(BUILD)/views
 set report $::env(BUILD)/reports/model_match_$corner.txt
-# a run on edited views keeps its list beside them, away from the real one
-if {[info exists ::env(VIEWS_EDIT)]} {
-  source $::env(VIEWS_EDIT)
-  set report $views/model_match_$corner.txt
-}
-set model $views/${design}_$corner.lib
 
 # the constraints that wrote the model, with every port delay at zero against its own clock
 # the arcs then read straight from the slacks, as the flat block gives them
@@ -37,6 +31,14 @@ proc set_load {args} {
   set ::external_load [lindex $args end-1]
   sta::set_load {*}$args
 }
+set late_cell_derate 1.0
+proc set_timing_derate {args} {
+  set values [lsearch -all -inline -not -glob $args -*]
+  if {[llength $values] == 1 && "-late" in $args && "-net_delay" ni $args && "-cell_check" ni $args} {
+    set ::late_cell_derate [lindex $values 0]
+  }
+  sta::set_timing_derate {*}$args
+}
 proc set_clock_uncertainty {args} {
   foreach check {setup hold} {
     if {"-$check" in $args} {
@@ -50,10 +52,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-# both sides without the SDC's derates
-# write_timing_model sets every derate aside and the chip applies its own OCV to the model as one cell, so the
-# flat block is timed the same way here
-unset_timing_derate
+# the flat block with the SDC's derates, as sign-off times it
 dict for {name clock} $port_clocks {
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
@@ -63,6 +62,13 @@ dict for {name clock} $port_clocks {
   }
 }
 read_spef $::env(BUILD)/6_final.spef
+
+# a run on edited views keeps its list beside them, away from the real one
+if {[info exists ::env(VIEWS_EDIT)]} {
+  source $::env(VIEWS_EDIT)
+  set report $views/model_match_$corner.txt
+}
+set model $views/${design}_$corner.lib
 
 # flat arcs
 # setup = period - uncertainty - slack, hold = -slack - uncertainty, clock to output = period - uncertainty - slack
@@ -94,6 +100,8 @@ dict for {name clock} $port_clocks {
 }
 
 # model arcs, worst of rise and fall, outputs at the external load
+# the check arcs carry the block's derates, and the chip derates the clock-to-output arcs as those of any cell, so
+# they are compared at the SDC's global late cell derate
 proc interpolate {indices values load} {
   set last [expr {[llength $indices] - 1}]
   for {set i 0} {$i < $last - 1 && [lindex $indices $i+1] < $load} {incr i} {}
@@ -126,7 +134,7 @@ foreach line [split $text \n] {
     set indices [split [string map {" " ""} $indices] ,]
   } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $kind ne "" && $table in {cell_rise cell_fall rise_constraint fall_constraint}} {
     set values [split [string map {" " ""} $values] ,]
-    set value [expr {$kind eq "output" ? [interpolate $indices $values $external_load] : [lindex $values 0]}]
+    set value [expr {$kind eq "output" ? $late_cell_derate * [interpolate $indices $values $external_load] : [lindex $values 0]}]
     if {![dict exists $arcs $pin $kind] || $value > [dict get $arcs $pin $kind]} {
       dict set arcs $pin $kind $value
     }
@@ -229,4 +237,4 @@ if {!$compared || $failures} {
   puts "FAIL model $corner: $failures of $compared arcs differ from the flat block"
   exit 1
 }
-puts "pass model $corner: $compared arcs within 3% or 10 ps of the flat block"
+puts "pass model $corner: $compared arcs within 3% or 10 ps of the flat block with its derates"

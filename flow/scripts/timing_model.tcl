@@ -56,7 +56,8 @@ foreach port [all_inputs] {
     foreach end [find_timing_paths -${edge}_from $port -path_delay min_max] {
       set capture [$end target_clk]
       if {$capture eq "NULL"} continue
-      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      set path [$end path]
+      set arrival [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]
       set latency [sta::time_sta_ui [$end target_clk_delay]]
       set check [sta::time_sta_ui [$end margin]]
       if {[$end min_max] eq "max"} {

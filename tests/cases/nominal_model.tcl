@@ -1,0 +1,4 @@
+# deliberate test bug: the model as write_timing_model gives it, with the SDC's derates set aside
+set views $::env(BUILD)/views_nominal
+file mkdir $views
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
