@@ -134,7 +134,10 @@ foreach line [split $text \n] {
     set indices [split [string map {" " ""} $indices] ,]
   } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $kind ne "" && $table in {cell_rise cell_fall rise_constraint fall_constraint}} {
     set values [split [string map {" " ""} $values] ,]
-    set value [expr {$kind eq "output" ? $late_cell_derate * [interpolate $indices $values $external_load] : [lindex $values 0]}]
+    set value [lindex $values 0]
+    if {$kind eq "output"} {
+      set value [expr {$late_cell_derate * [interpolate $indices $values $external_load]}]
+    }
     if {![dict exists $arcs $pin $kind] || $value > [dict get $arcs $pin $kind]} {
       dict set arcs $pin $kind $value
     }

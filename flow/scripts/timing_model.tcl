@@ -10,6 +10,8 @@ read_spef $::env(BUILD)/6_final.spef
 # write_timing_model adds a port's driving cell to every arc from it, and the chip times its own drivers, so the
 # SDC is read with set_driving_cell turned off
 proc set_driving_cell {args} {}
+
+# each input's clock, for the check arcs below
 set input_clocks {}
 proc set_input_delay {args} {
   set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
@@ -32,10 +34,10 @@ file mkdir [file dirname $model]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $model.partial
 
 # check arcs with the derates
-# write_timing_model sets the SDC's derates aside, so every setup and hold arc is timed again with them, as
-# write_timing_model times it: data from an edge at the input against the clock at the register, late data and early
-# clock for setup and the reverse for hold. The clock-to-output arcs stay nominal, because one table serves both the
-# chip's early and its late analysis, and the chip derates them as it derates any cell.
+# write_timing_model sets the SDC's derates aside, so each setup and hold arc is timed again here with them, in the
+# margins that write_timing_model forms (late data against the early clock for setup, the reverse for hold). the
+# clock-to-output arcs stay nominal, because one table serves the chip's early and late analysis, and the chip
+# derates them as it does any cell
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -46,7 +48,7 @@ set margins {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in [concat {*}[dict values $clock_ports]]} continue
-  # an input without a delay in the SDC (the resets) starts from the first clock's edge, which also lies at zero
+  # margins do not depend on the launching clock, so an input without an SDC delay (the resets) takes the first
   set clock [lindex [all_clocks] 0]
   if {[dict exists $input_clocks $name]} {
     set clock [dict get $input_clocks $name]
@@ -56,6 +58,7 @@ foreach port [all_inputs] {
     foreach end [find_timing_paths -${edge}_from $port -path_delay min_max] {
       set capture [$end target_clk]
       if {$capture eq "NULL"} continue
+      # a path end's data arrival adds the launch edge (scan_en to lite_clk launches at 1000 ps), so time from the port
       set path [$end path]
       set arrival [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]
       set latency [sta::time_sta_ui [$end target_clk_delay]]
