@@ -136,13 +136,20 @@ cells, because the chip times its own drivers. The corners are those of the ASAP
      - 0.77 V
      - 0 C
 
-The models carry no on-chip variation. The chip must apply its own derates to the macro as one cell, as it does for
-the SRAMs: the 5% early and late derates that the macro was signed off with, or the chip's own if they are larger.
+The setup and hold arcs of the models carry the on-chip variation that the macro is signed off with. Each is timed
+on the flat macro with the 5% early and late derates of its constraints, the late data path against the early clock
+path for setup and the reverse for hold, so the chip must not derate the macro's timing checks
+(``set_timing_derate -cell_check``). The clock-to-output arcs are nominal, because one table serves both the early
+and the late analysis. The chip therefore applies the 5% early and late cell-delay derates to the macro as one cell,
+as it does for the SRAMs, and these reach only the clock-to-output arcs. The chip's own cells and nets, the clock
+tree up to the macro's clock pins included, take the chip's derates as usual.
+
 The SRAM and register file macros have a typical view only, at 0.70 V and 25 C, so the SS and FF models hold these
 macros' delays at their typical values. Every figure
 of the models that passes through a macro (the key, checkpoint and connection-state reads, and the payload FIFO) is
-therefore an estimate. ``make model-match`` compares each model with the flat
-macro timed the same way, without derates, against the specification's 3% or 10 ps.
+therefore an estimate. ``make model-match`` times the flat macro as sign-off does, with the derates, and compares
+each model with it against the specification's 3% or 10 ps, the clock-to-output arcs at the 5% late cell-delay
+derate that the chip applies to them.
 It lists every arc that it compared in ``build/rodeo_ktls/reports/model_match_CORNER.txt``, and prints the counts by
 kind and by bus together with every port that has no arc and the reason. ``MODEL_CORNERS`` (by default
 ``ss tt ff``) names the corners that it compares.

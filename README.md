@@ -183,7 +183,7 @@ the row says otherwise.
 | Outline | 32,473 um2 at most, fixed at RTL freeze | 187.92 x 172.80 um (32,473 um2) | sign-off of r11 |
 | Utilization at the start | 56% | 55.8% of the frozen core at the floorplan, 59.4% with the tree and repairs | r11 |
 | Planned size | 100,000 cells at most | 80,574 after synthesis besides the seven macros, 88,538 placed | sign-off of r11 |
-| Liberty models (SS, TT, FF) against the routed macro | 3% or 10 ps | 1,004 arcs pass at each corner, clock-to-output within 9.8, 6.7 and 5.1 ps at SS, TT and FF | `make model-match`, r11 |
+| Liberty models (SS, TT, FF) against the routed macro with its 5% OCV | 3% or 10 ps | <arcs> arcs pass at each corner, largest differences setup <s>, hold <h> and clock-to-output <o> ps at SS (<tt> at TT, <ff> at FF) | `make model-match`, <run> |
 
 The SDC sets no slew limit, so the project has no clock-slew script of its own; sign-off's clocks check reads the
 slew at every clock pin.
@@ -278,7 +278,7 @@ cone against the placed stages' synthesized netlist (with the cone's scope check
 | `make gds` | The clock tree, global and detailed routing, the ECO, fill and extraction, and the GDS |
 | `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input, then the same for release 1.1's ECO (`make eco-signoff`: its stages, `signoff run signoff/rodeo_ktls_eco.toml`, its views and its own checks); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` runs both configurations with the release bars |
 | `make views` | The hand-off views in `build/rodeo_ktls/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin-order file |
-| `make model-match` | Each Liberty model against the flat routed macro at its corner |
+| `make model-match` | Each Liberty model against the flat routed macro at its corner, timed with its derates |
 | `make check-pin-order` | The pin-order file, the abstract and the database against each other, and every east stream pin against its west partner |
 | `make release RELEASE_RUN=NAME` | The hand-off views of the routed database into `views/`, each text file headed by its generator, commit and run |
 | `make eco-sources`, `make eco-bench` | The patched copy of the sources for release 1.1, and its testbench |
