@@ -157,9 +157,10 @@ cells, because the chip times its own drivers. The corners are those of the ASAP
 The setup and hold arcs of the models carry the on-chip variation that the macro is signed off with. Each is timed
 on the flat macro with the 5% early and late derates of its constraints, the late data path against the early clock
 path for setup and the reverse for hold, so the chip must not derate the macro's timing checks
-(``set_timing_derate -cell_check``). The clock-to-output arcs are nominal, because one table serves both the early
-and the late analysis. The chip therefore applies the 5% early and late cell-delay derates to the macro as one cell,
-as it does for the SRAMs, and these reach only the clock-to-output arcs. The chip's own cells and nets, the clock
+(``set_timing_derate -cell_check``). The clock-to-output arcs are nominal, the latest path to each output without
+derates, because one table serves both the early and the late analysis. The chip therefore applies the 5% early and
+late cell-delay derates to the macro as one cell, as it does for the SRAMs, and these reach only the clock-to-output
+arcs; the early side needs the allowance given below. The chip's own cells and nets, the clock
 tree up to the macro's clock pins included, take the chip's derates as usual.
 
 The SRAM and register file macros have a typical view only, at 0.70 V and 25 C, so the SS and FF models hold these
@@ -171,6 +172,37 @@ derate that the chip applies to them.
 It lists every arc that it compared in ``build/rodeo_ktls/reports/model_match_CORNER.txt``, and prints the counts by
 kind and by bus together with every port that has no arc and the reason. ``MODEL_CORNERS`` (by default
 ``ss tt ff``) names the corners that it compares.
+
+Each clock-to-output arc is the latest path to its output, so the early side of the chip's analysis, which takes
+the same table at its 5% early derate, holds the macro's outputs later than the flat macro can drive them. The
+handshake outputs differ the most, because the reset synchronizers and the engine enable gate them. On r16 at SS, the
+latest path to ``out_tvalid`` starts at the ``clk`` reset synchronizer and the earliest at the output's own register,
+and those to ``seg_tready`` at the engine enable and at the intake's skid register. ``make model-match`` reports,
+without judging it, how far each model's early arc lies above the flat macro's earliest arrival at each output (its
+hold slack against an output delay of zero, plus the hold uncertainty), in
+``build/rodeo_ktls/reports/early_outputs_CORNER.txt``. On release 1.2's
+database (run r16) the largest differences are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30
+
+   * - Corner
+     - Largest
+     - Data buses (``out_tdata``, ``axil_rdata``, ``scan_out``)
+   * - SS
+     - 183.7 ps, ``seg_tready``; 182.8 ps, ``out_tvalid``
+     - up to 17.7 ps
+   * - TT
+     - 140.7 ps, ``out_tvalid``; 134.0 ps, ``seg_tready``
+     - up to 11.7 ps
+   * - FF
+     - 114.9 ps, ``out_tvalid``; 106.4 ps, ``seg_tready``
+     - up to 8.8 ps
+
+The chip's hold check on a path that starts at one of the macro's outputs must therefore allow for that output's
+figure, for example as hold uncertainty on the path or by timing those paths against the flat macro (its netlist and
+SPEF). The models carry no early arc of their own.
 
 Release
 ~~~~~~~

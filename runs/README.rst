@@ -197,6 +197,16 @@ Each run below decided something about the flow or the design, and its record gi
      - 0 from the router of the touched nets; sign-off routing and drc passed
      - 11,195
      - 88,547
+   * - `release_1_2 <release_1_2.rst>`_
+     - r16
+     - release 1.2's RTL laid out from a clean clone to GDS, views written into ``views-1.2/``, ``signoff run --record`` SIGNOFF PASS (30)
+     - +0.013 after the ECO (-0.008 before)
+     - 0.0
+     - +0.012 at FF
+     - 0
+     - 0
+     - 11,082
+     - 86,831
 
 Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 to r12 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,

@@ -32,10 +32,15 @@ proc set_load {args} {
   sta::set_load {*}$args
 }
 set late_cell_derate 1.0
+set early_cell_derate 1.0
 proc set_timing_derate {args} {
   set values [lsearch -all -inline -not -glob $args -*]
-  if {[llength $values] == 1 && "-late" in $args && "-net_delay" ni $args && "-cell_check" ni $args} {
-    set ::late_cell_derate [lindex $values 0]
+  if {[llength $values] == 1 && "-net_delay" ni $args && "-cell_check" ni $args} {
+    if {"-late" in $args} {
+      set ::late_cell_derate [lindex $values 0]
+    } elseif {"-early" in $args} {
+      set ::early_cell_derate [lindex $values 0]
+    }
   }
   sta::set_timing_derate {*}$args
 }
@@ -116,6 +121,7 @@ set text [read $file]
 close $file
 set kinds {setup_rising setup hold_rising hold rising_edge output}
 set arcs {}
+set early_outputs {}
 set pin ""
 set kind ""
 set table ""
@@ -136,7 +142,12 @@ foreach line [split $text \n] {
     set values [split [string map {" " ""} $values] ,]
     set value [lindex $values 0]
     if {$kind eq "output"} {
-      set value [expr {$late_cell_derate * [interpolate $indices $values $external_load]}]
+      set nominal [interpolate $indices $values $external_load]
+      set value [expr {$late_cell_derate * $nominal}]
+      set early [expr {$early_cell_derate * $nominal}]
+      if {![dict exists $early_outputs $pin] || $early < [dict get $early_outputs $pin]} {
+        dict set early_outputs $pin $early
+      }
     }
     if {![dict exists $arcs $pin $kind] || $value > [dict get $arcs $pin $kind]} {
       dict set arcs $pin $kind $value
@@ -236,6 +247,47 @@ foreach name [lsort -dictionary [dict keys $no_arc]] {
 dict for {kind found} $worst {
   puts [format "%s %s: largest difference %.1f ps (%s)" $corner $kind {*}$found]
 }
+# the early side of the clock-to-output arcs, reported and not judged: the chip's hold analysis takes the model's
+# one table at its early cell derate, while the flat block's earliest arrival at each output (its hold slack against
+# an output delay of zero, plus the hold uncertainty) can be shorter; the integration notes give the chip's margin
+set early_report $::env(BUILD)/reports/early_outputs_$corner.txt
+if {[info exists ::env(VIEWS_EDIT)]} {
+  set early_report $views/early_outputs_$corner.txt
+}
+set early_rows {}
+set early_worst {0.0 ""}
+set early_short 0
+foreach name [lsort -dictionary [dict keys $early_outputs]] {
+  if {![dict exists $port_clocks $name]} continue
+  set hold_slack [get_property [get_ports $name] slack_min]
+  if {$hold_slack eq "INF"} {
+    puts "FAIL model $corner: output $name has a clock-to-output arc in the model and no early path in the flat block"
+    incr failures
+    continue
+  }
+  set flat_early [expr {$hold_slack + [dict get $uncertainty hold]}]
+  set model_early [dict get $early_outputs $name]
+  set shortfall [expr {$model_early - $flat_early}]
+  if {$shortfall > [lindex $early_worst 0]} {
+    set early_worst [list $shortfall $name]
+  }
+  if {$shortfall > max(10.0, 0.03 * abs($flat_early))} {
+    incr early_short
+  }
+  lappend early_rows [format "%-22s %11.1f %11.1f %9.1f" $name $model_early $flat_early $shortfall]
+}
+if {![llength $early_rows]} {
+  puts "FAIL model $corner: no clock-to-output arc to compare on its early side"
+  incr failures
+}
+set file [open $early_report w]
+puts $file [format "%-22s %11s %11s %9s" port model_early flat_early above_ps]
+puts $file [join $early_rows \n]
+close $file
+puts [format "note: %s early clock-to-output: on %d of %d outputs the model at the %.2f early derate lies above the\
+  flat block's earliest arrival by more than 3%% or 10 ps, by up to %.1f ps (%s); not judged, listed in %s" \
+  $corner $early_short [llength $early_rows] $early_cell_derate {*}$early_worst $early_report]
+
 if {!$compared || $failures} {
   puts "FAIL model $corner: $failures of $compared arcs differ from the flat block"
   exit 1

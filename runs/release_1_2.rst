@@ -1,0 +1,106 @@
+Release 1.2 from a clean clone
+==============================
+
+Run r16 laid out release 1.2, the RTL with the five repairs of release 1.1's faults, in a fresh clone with an empty
+home folder, ``build`` a link to an empty folder and the locked limits beside the clone. ``make gds power-sources``
+ran the layout stages of commit 52de0be. The Liberty models' derates came in after that (7e75a9f), and touch only the
+view scripts, so ``make release RELEASE_RUN=r16`` of 7e75a9f kept every layout stage ("inputs unchanged") and wrote
+the views into ``views-1.2/``. ``signoff run --record`` then ran on the same database and renewed
+``runs/signoff.csv``.
+
+The flow, the floorplan and the frozen outline are release 1.0's. Only the RTL differs, so the run shows what the
+repairs cost: 79,347 cells after synthesis against release 1.0's 80,574, and a layout that closed in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Synthesis
+     - 5.8
+   * - Floorplan to stitching
+     - 4.7
+   * - Global placement, resizing and repair
+     - 21.9
+   * - Clock tree
+     - 13.7
+   * - Global route with its repair rounds
+     - 22.9
+   * - Detailed route
+     - 84.9
+   * - Timing ECO, finish and GDS
+     - 10.0
+   * - Abstract, models, SDC views and pin order (``make release``)
+     - 13.6
+   * - ``signoff run --record`` on 10 threads
+     - 44
+
+Lines from the logs::
+
+    route repair round 1: worst setup slack -112.8 ps before, 7.8 ps after the incremental route
+    detailed route: 0 violations left
+    before: setup -7.95 ps at SS (tns -32.62), hold 11.73 ps at FF
+    after: 428 cells to SLVT (flip-flops 43, buffers and inverters 101, other combinational cells 284), no clock-tree cell, setup 12.77 ps at SS (tns 0.00), hold 11.73 ps at FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r11, r12)
+     - Release 1.2 (r16)
+   * - Cells after synthesis
+     - 80,574
+     - 79,347
+   * - Cell area (um2)
+     - 11,194
+     - 11,082
+   * - Setup at SS after the timing ECO (ps)
+     - +13.9 (988 SLVT swaps)
+     - +12.8 (428 SLVT swaps)
+   * - Hold at FF (ps)
+     - +11.2
+     - +11.7
+   * - Latest clock sink and skew at SS (ps)
+     - 312.8 and 58.0
+     - 307.8 and 66.8
+   * - SLVT share
+     - 3.0%
+     - 1.5%
+   * - Power on the workload run (mW)
+     - 66.1
+     - 65.0
+   * - Static IR drop
+     - 1.41%
+     - 1.41%
+
+The recorded sign-off run (``build/signoff/record``)::
+
+    PASS  rebuilt      9 of 9 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 656 s
+    PASS  lvs          7 of 7 items passed, 700 s
+    PASS  bench        15 of 15 items passed, 1030 s
+    PASS  clocks       16 of 16 items passed, 1585 s
+    PASS  ir           2 of 2 items passed, 1834 s
+    PASS  drc          3 of 3 items passed, 2060 s
+    PASS  routing      6 of 6 items passed, 2157 s
+    PASS  mutants      2 of 2 items passed, 2205 s
+    PASS  faults       3 of 3 items passed, 444 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_aes128_gbps=25.24 bench_aes256_gbps=18.08 bench_aes256_first_beat_cycles=36 synth_cells=79347 ... cell_area_um2=11082 wire_length_um=7.7487e+05 power_mw=65.009 period_ns=1 setup_slack_ns=0.012774 hold_slack_ns=0.011733 ...
+    SIGNOFF PASS rodeo_ktls: 30 passed; not applicable: frozen, antenna, levels, record
+
+The project's own checks then passed on the database, and each failed on its bad input: clock tree, SLVT share, scan
+shift through all eight chains, four-state reset (``XCHECK PASS: every control output known in 406 clk cycles``),
+outline, feed points, views, model match (1,004 arcs at each corner), pin order and the timing ECO's lookup.
+
+.. image:: release_1_2.png
+
+The picture is r16's finished database (``6_final.def``).
+
+Unchecked
+---------
+
+The drc check ran the deck on 69 of the die's 342 windows. The ``--release`` run of r16 was started at the end of its
+session and stopped with it, so release 1.2 had no run with the release bars from r16 alone. The early side of the
+models' clock-to-output arcs was measured after the run on the same database (``make model-match``, integration
+notes, section "Views"); it is reported and not judged.

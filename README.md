@@ -76,29 +76,30 @@ fetch-port errata (acad4b6) and release 1.2's five repairs (section "Release 1.2
 
 ## Targets and results
 
-Figures are from run r11 (`runs/closure.rst`), whose stages read commit cc920f6, and from its sign-off run, unless
-the row says otherwise.
+Figures are from run r16 (`runs/release_1_2.rst`), which laid out release 1.2 from a clean clone, and from its
+recorded sign-off run, unless the row says otherwise. Every figure that passes through an SRAM or register file
+macro is an estimate, because those macros have a typical view only.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +13.9 ps at SS (+126.4 at TT, +190.4 at FF) | sign-off of r11 |
-| Hold | 10 ps uncertainty, every corner | worst +11.2 ps at FF (+20.5 at TT, +29.4 at SS) | sign-off of r11 |
-| Clock insertion and skew | at most 350 ps and 80 ps | latest sink 312.8 ps, skew 58.0 ps at SS (248.7 and 53.4 at TT, 213.3 and 57.0 at FF) over 6,641 sinks | `scripts/clock_tree.tcl`, r11 |
-| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 34.4 ps | sign-off of r11 |
-| SLVT share | at most 35% of cells | 3.0% | `scripts/vt_share.tcl`, r11 |
-| Static IR drop | at most 2% per rail | 1.41% (9.8 mV) with 119 feed points a rail | sign-off of r11 |
-| Power | for the record | 66.1 mW on the workload run, 36.3 mW of it in the macros, 6.6 mW in the clock | sign-off of r11 |
-| DRC and LVS | clean | no marker in the 69 of 342 windows that the deck ran, LVS passed, no router violation | sign-off of r11 |
-| First ciphertext beat of a fresh AES-256 segment | at most 38 cycles | 36 | sign-off of r11, testbench `+test=latency` |
-| AES-128 throughput | at least 25.0 Gb/s | 25.24 Gb/s | sign-off of r11, testbench `+test=workload` |
-| AES-256 throughput | at least 17.9 Gb/s | 18.08 Gb/s | sign-off of r11, testbench `+test=workload` |
-| Coverage | 90% of lines and of branches | 99.54% and 98.80% | sign-off of r11 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off of r11 |
-| East pin against its west partner | within one track | every pin within one track | `make check-pin-order` and the floorplan check, r11 |
-| Outline | 32,473 um2 at most, fixed at RTL freeze | 187.92 x 172.80 um (32,473 um2) | sign-off of r11 |
-| Utilization at the start | 56% | 55.8% of the frozen core at the floorplan, 59.4% with the tree and repairs | r11 |
-| Planned size | 100,000 cells at most | 80,574 after synthesis besides the seven macros, 88,538 placed | sign-off of r11 |
-| Liberty models (SS, TT, FF) against the routed macro with its 5% OCV | 3% or 10 ps | 1,004 arcs pass at each corner (setup and hold 0.0 ps, clock-to-output 11.3 ps at SS, within 3%); early clock-to-output not modelled (Open items) | `make model-match`, r16 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +12.8 ps at SS (+168.0 at TT, +233.4 at FF) | sign-off of r16 |
+| Hold | 10 ps uncertainty, every corner | worst +11.7 ps at FF (+27.7 at TT, +37.9 at SS) | sign-off of r16 |
+| Clock insertion and skew | at most 350 ps and 80 ps | latest sink 307.8 ps, skew 66.8 ps at SS (241.7 and 56.1 at TT, 208.4 and 53.9 at FF) over 6,640 sinks | `scripts/clock_tree.tcl`, r16 |
+| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 46.6 ps | sign-off of r16 |
+| SLVT share | at most 35% of cells | 1.5% (1,325 of 86,831 cells) | `scripts/vt_share.tcl`, r16 |
+| Static IR drop | at most 2% per rail | 1.41% (9.8 mV, VSS) with 119 feed points a rail | sign-off of r16 |
+| Power | for the record | 65.0 mW on the workload run, 36.3 mW of it in the macros, 6.1 mW in the clock | sign-off of r16 |
+| DRC and LVS | clean | no marker in the 69 of 342 windows that the deck ran, LVS passed, no router violation | sign-off of r16 |
+| First ciphertext beat of a fresh AES-256 segment | at most 38 cycles | 36 | sign-off of r16, testbench `+test=latency` |
+| AES-128 throughput | at least 25.0 Gb/s | 25.24 Gb/s | sign-off of r16, testbench `+test=workload` |
+| AES-256 throughput | at least 17.9 Gb/s | 18.08 Gb/s | sign-off of r16, testbench `+test=workload` |
+| Coverage | 90% of lines and of branches | 99.54% and 98.83% | sign-off of r16 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off of r16 |
+| East pin against its west partner | within one track | every pin within one track (211 of 211) | `make check-pin-order` and the floorplan check, r16 |
+| Outline | 32,473 um2 at most, fixed at RTL freeze | 187.92 x 172.80 um (32,473 um2) | sign-off of r16 |
+| Utilization at the start | 56% | 55.6% of the frozen core at the floorplan, 59% with the tree and repairs | r16 |
+| Planned size | 100,000 cells at most | 79,347 after synthesis besides the seven macros, 86,831 in the finished database | sign-off of r16 |
+| Liberty models (SS, TT, FF) against the routed macro with its 5% OCV | 3% or 10 ps | 1,004 arcs pass at each corner (setup and hold 0.0 ps, clock-to-output 11.3 ps at SS, within 3%); on the early side of the clock-to-output arcs 313, 282 and 9 outputs differ by more, up to 183.7 ps at SS (Open items) | `make model-match`, r16 |
 
 The SDC sets no slew limit, so the project has no clock-slew script of its own; sign-off's clocks check reads the
 slew at every clock pin.
@@ -106,7 +107,12 @@ slew at every clock pin.
 ## Open items
 
 - Release 1.2 lacks its `signoff run --release`; r16's recorded run passed every check.
-- A model's clock-to-output arc is the longest path, and one table serves the chip's early and late analysis, so the chip's hold checks on the macro's outputs are optimistic: on r16 the shortest flat path (5% early derate) lies up to 183.7 ps below the model at SS (313 of 324 outputs beyond 3% or 10 ps), 140.7 at TT and 114.9 at FF. `make model-match` compares the late side only.
+- A model's clock-to-output arc is the latest path to its output, and one table serves the chip's early and late
+  analysis, so a hold check at the chip on a path from the macro's outputs is optimistic unless the chip allows for
+  the difference. On r16 the flat macro's earliest arrival lies below the model's early arc (5% early derate) by up
+  to 183.7 ps at SS (313 of 324 outputs beyond 3% or 10 ps), 140.7 ps at TT (282) and 114.9 ps at FF (9), the most
+  on `seg_tready` and `out_tvalid`. `make model-match` judges the late side and reports the early side for each
+  output, and the integration notes (section "Views") give the allowance. The models carry no early arc.
 - The AXI4-Lite port cannot keep a write that it answers in the `lite_clk` cycle in which `rst_n` is first sampled
   low. At that edge only the `clk` synchronizer's first stage has seen the reset, and no logic may read that stage,
   so the write is launched, takes effect one `clk` edge later and is then reset with the registers (FETCH_TIMEOUT reads
@@ -182,7 +188,7 @@ placed database. Other targets:
 | `make gds` | The clock tree, global and detailed routing, the ECO, fill and extraction, and the GDS |
 | `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` runs with the release bars |
 | `make views` | The hand-off views in `build/rodeo_ktls/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin-order file |
-| `make model-match` | Each Liberty model against the flat routed macro at its corner, timed with its derates |
+| `make model-match` | Each Liberty model against the flat routed macro at its corner, timed with its derates, and a report of the early side of each clock-to-output arc |
 | `make check-pin-order` | The pin-order file, the abstract and the database against each other, and every east stream pin against its west partner |
 | `make release RELEASE_RUN=NAME` | The hand-off views of the routed database into `views-1.2/` (`RELEASE_DIR`), each text file headed by its generator, commit and run |
 | `make bench` | The top-level testbench outside sign-off |
