@@ -180,8 +180,8 @@ latest path to ``out_tvalid`` starts at the ``clk`` reset synchronizer and the e
 and those to ``seg_tready`` at the engine enable and at the intake's skid register. ``make model-match`` reports,
 without judging it, how far each model's early arc lies above the flat macro's earliest arrival at each output (its
 hold slack against an output delay of zero, plus the hold uncertainty), in
-``build/rodeo_ktls/reports/early_outputs_CORNER.txt``. On release 1.2's
-database (run r16) the largest differences are:
+``build/rodeo_ktls/reports/early_outputs_CORNER.txt``. On release 1.2's database (run r16) the largest differences
+are:
 
 .. list-table::
    :header-rows: 1
