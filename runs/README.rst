@@ -199,7 +199,7 @@ Each run below decided something about the flow or the design, and its record gi
      - 88,547
    * - `release_1_2 <release_1_2.rst>`_
      - r16
-     - release 1.2's RTL laid out from a clean clone to GDS, views written into ``views-1.2/``, ``signoff run --record`` SIGNOFF PASS (30)
+     - release 1.2's RTL laid out from a clean clone to GDS, views written into ``views-1.2/``, ``signoff run --record`` SIGNOFF PASS (30), then ``--release`` SIGNOFF PASS (31)
      - +0.013 after the ECO (-0.008 before)
      - 0.0
      - +0.012 at FF

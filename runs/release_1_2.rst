@@ -97,10 +97,34 @@ outline, feed points, views, model match (1,004 arcs at each corner), pin order 
 
 The picture is r16's finished database (``6_final.def``).
 
+Release bars
+------------
+
+A first ``signoff run --release`` was stopped with its session before it ended. The second ran on the same database
+with commit 92cbc95 (which differs from 9e70631 in the README only), on 4 threads beside the start of run r17, and
+took 87 minutes (``build/signoff/release``)::
+
+    PASS  rebuilt      9 of 9 items passed, 4 s
+    PASS  slack        36 of 36 items passed, 2240 s
+    PASS  drc          3 of 3 items passed, 4771 s
+    PASS  mutants      2 of 2 items passed, 4902 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 442 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... synth_cells=79347 ... cell_area_um2=11082 ... power_mw=65.009 period_ns=1 setup_slack_ns=0.012774 hold_slack_ns=0.011733 ...
+    SIGNOFF PASS rodeo_ktls: 31 passed; not applicable: frozen, antenna, levels
+
+Its ``report.json`` gives the verdict PASS with ``release`` true and no check left out. While it ran, a trial of the
+model-match bad inputs on a scratch folder that linked r16's views (rather than copying them) wrote the stale fast
+model and the short abstract into ``build/rodeo_ktls/views`` (15:38 to 16:24). Those two views were then written
+again by their own stages, and equal the release files below their heading line. The run's checks read the release
+files and the database, not that folder, and its faults, which do read it, ran after the views were written again.
+``signoff run --only faults`` of 42a6aeb, whose model match also reports the early side of the clock-to-output arcs,
+passed on the same database (3 of 3).
+
 Unchecked
 ---------
 
-The drc check ran the deck on 69 of the die's 342 windows. The ``--release`` run of r16 was started at the end of its
-session and stopped with it, so release 1.2 had no run with the release bars from r16 alone. The early side of the
-models' clock-to-output arcs was measured after the run on the same database (``make model-match``, integration
-notes, section "Views"); it is reported and not judged.
+The drc check ran the deck on 69 of the die's 342 windows, in both runs. The early side of the models'
+clock-to-output arcs was measured after the runs on the same database (``make model-match``, integration notes,
+section "Views"); it is reported and not judged.

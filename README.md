@@ -9,7 +9,7 @@ macro, `rodeo_ktls`, at 1.0 GHz with seven SRAM macros, and the chip places sixt
 
 The picture is the finished database of run r16 (macros green, pin-edge channels orange, M7 wires blue, pins red).
 
-Release 1.2 is the current design. Run r16 laid it out from a clean clone (layout stages of 52de0be, views and checks of 7e75a9f): setup +12.8 ps at SS, hold +11.7 ps at FF, no router violation, and `signoff run --record` ended in `SIGNOFF PASS rodeo_ktls: 30 passed` (rebuilt 9 of 9 against `views-1.2/`, faults 3 of 3); every project check passed and failed on its bad input. The `--release` run on the recorded figures was started but had not ended when this was written, so release 1.2 is not yet signed off with the release bars.
+Release 1.2 is the current design. Run r16 laid it out from a clean clone (layout stages of 52de0be, views and checks of 7e75a9f): setup +12.8 ps at SS, hold +11.7 ps at FF, no router violation, and `signoff run --record` ended in `SIGNOFF PASS rodeo_ktls: 30 passed` (rebuilt 9 of 9 against `views-1.2/`, faults 3 of 3); every project check passed and failed on its bad input. `signoff run --release` on the same database at 92cbc95 then ended in `SIGNOFF PASS rodeo_ktls: 31 passed` (record 18 of 18 against `runs/signoff.csv`), so release 1.2 is signed off with the release bars.
 
 The GDS of each release (`views/`, `views-1.1/` and `views-1.2/`) holds the four kinds of SRAM and register-file
 macro (`fakeram_256x128`, `fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64`) as empty cells, because the
@@ -106,7 +106,6 @@ slew at every clock pin.
 
 ## Open items
 
-- Release 1.2 lacks its `signoff run --release`; r16's recorded run passed every check.
 - A model's clock-to-output arc is the latest path to its output, and one table serves the chip's early and late
   analysis, so a hold check at the chip on a path from the macro's outputs is optimistic unless the chip allows for
   the difference. On r16 the flat macro's earliest arrival lies below the model's early arc (5% early derate) by up
