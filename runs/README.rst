@@ -207,6 +207,16 @@ Each run below decided something about the flow or the design, and its record gi
      - 0
      - 11,082
      - 86,831
+   * - `release_1_2 <release_1_2.rst>`_
+     - r17
+     - ``make signoff SIGNOFF_FLAGS=--release`` of release 1.2 from a clean clone: r16's database, GDS and views again byte for byte, SIGNOFF PASS (31) with the release bars
+     - +0.013 (as r16)
+     - 0.0
+     - +0.012 at FF
+     - 0
+     - 0
+     - 11,082
+     - 86,831
 
 Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 to r12 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,

@@ -122,9 +122,73 @@ files and the database, not that folder, and its faults, which do read it, ran a
 ``signoff run --only faults`` of 42a6aeb, whose model match also reports the early side of the clock-to-output arcs,
 passed on the same database (3 of 3).
 
+Rebuild from a clean clone
+--------------------------
+
+Run r17 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10`` of commit 92cbc95 in a fresh clone, as one
+command, with an empty home folder, ``build`` a link to an empty folder and the locked limits beside the clone. It
+started at 15:25, beside r16's ``--release`` run and later beside further drc draws on r16 (3 to 4 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Synthesis
+     - 6.2
+   * - Floorplan to stitching
+     - 5.3
+   * - Global placement, resizing and repair
+     - 25.6
+   * - Clock tree
+     - 14.7
+   * - Global route with its repair rounds
+     - 26.1
+   * - Detailed route
+     - 73.4
+   * - Timing ECO, finish and GDS
+     - 8.9
+   * - Abstract, models, SDC views and pin order
+     - 13.8
+   * - ``signoff run --release`` on 10 threads
+     - 37
+
+The synthesized netlist, the placed, clock-tree and routed databases, the finished database, its DEF, GDS and
+netlist equal r16's byte for byte (``cmp``). The global-route database differs in 60 bytes of its 94 MB, with the
+same log apart from the run time (the same repair from -112.8 to +7.8 ps and 945,838 um of wire), and the detailed
+route that reads it gave the same database again. The routed SPEF differs in its date line.
+
+The configuration with the release bars (``build/signoff/full``)::
+
+    PASS  rebuilt      9 of 9 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 689 s
+    PASS  drc          3 of 3 items passed, 1785 s
+    PASS  mutants      2 of 2 items passed, 1894 s
+    PASS  faults       3 of 3 items passed, 321 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... synth_cells=79347 ... cell_area_um2=11082 ... power_mw=65.009 period_ns=1 setup_slack_ns=0.012774 hold_slack_ns=0.011733 ...
+    SIGNOFF PASS rodeo_ktls: 31 passed; not applicable: frozen, antenna, levels
+
+Its ``report.json`` gives the verdict PASS with ``release`` true and no check left out.
+
+The release files that it wrote equal the committed ``views-1.2/`` byte for byte, heading lines included. The
+project's own checks then passed on the database, with r16's figures (clock tree: latest sink 307.8 ps and skew 66.8
+ps at SS; SLVT share 1.5%; scan shift through all eight chains; ``XCHECK PASS: every control output known in 406 clk
+cycles``; outline; feed points; views; model match, 1,004 arcs at each corner; pin order, 211 of 211 east pins within
+one track), and each failed on its bad input. ``make signoff`` exited with status 0 after 4 hours and 2 minutes, at
+19:27.
+
+Further drc draws
+-----------------
+
+``signoff run --only drc --seed N`` on r16's database, which r17 equals, drew 69 other windows for each of the seeds
+11, 12 and 13. Each passed with no marker outside the rules that stock blocks break too. The draws overlap, and the
+number of distinct windows that they covered together was not counted.
+
 Unchecked
 ---------
 
-The drc check ran the deck on 69 of the die's 342 windows, in both runs. The early side of the models'
+The drc check ran the deck on 69 of the die's 342 windows in each sign-off run, the same windows each time, and on
+69 more in each of the three further draws. The early side of the models'
 clock-to-output arcs was measured after the runs on the same database (``make model-match``, integration notes,
 section "Views"); it is reported and not judged.
