@@ -89,7 +89,7 @@ macro is an estimate, because those macros have a typical view only.
 | SLVT share | at most 35% of cells | 1.5% (1,325 of 86,831 cells) | `scripts/vt_share.tcl`, r16 |
 | Static IR drop | at most 2% per rail | 1.41% (9.8 mV, VSS) with 119 feed points a rail | sign-off of r16 |
 | Power | for the record | 65.0 mW on the workload run, 36.3 mW of it in the macros, 6.1 mW in the clock | sign-off of r16 |
-| DRC and LVS | clean | no marker in the 69 of 342 windows that the deck ran, LVS passed, no router violation | sign-off of r16 |
+| DRC and LVS | clean | no marker in the 69 of 342 windows that the deck ran, nor in three further draws of 69 (seeds 11 to 13), LVS passed, no router violation | sign-off of r16 and r17 |
 | First ciphertext beat of a fresh AES-256 segment | at most 38 cycles | 36 | sign-off of r16, testbench `+test=latency` |
 | AES-128 throughput | at least 25.0 Gb/s | 25.24 Gb/s | sign-off of r16, testbench `+test=workload` |
 | AES-256 throughput | at least 17.9 Gb/s | 18.08 Gb/s | sign-off of r16, testbench `+test=workload` |
@@ -134,7 +134,8 @@ slew at every clock pin.
   specification and the RTL end it at the segment. Protocol model case 8, a retransmission scanning the checkpoints
   while the overwriting segment is in flight, cannot arise in this RTL, which makes a retransmission wait for every
   earlier segment. The Murphi models were not run again for release 1.2.
-- The drc check runs the deck on a sample of the die's 342 windows. A scan of the deck's V1 rules over the whole GDS
+- The drc check runs the deck on a sample of the die's 342 windows (on release 1.2, its own draw and three more, of
+  69 windows each, whose overlap was not counted). A scan of the deck's V1 rules over the whole GDS
   of r11 found no V1.S.2 marker, but the other rules were not run on the rest of the die, and no such scan was made of
   release 1.2. With the router's via-in-pin rule, a via within about 54 nm of a cell's left or right edge is checked
   for overhang only sideways, so a via hanging off an M1 arm there is still possible.
