@@ -9,7 +9,11 @@ macro, `rodeo_ktls`, at 1.0 GHz with seven SRAM macros, and the chip places sixt
 
 The picture is the finished database of run r16 (macros green, pin-edge channels orange, M7 wires blue, pins red).
 
-Release 1.2 is the current design. Run r16 laid it out from a clean clone (layout stages of 52de0be, views and checks of 7e75a9f): setup +12.8 ps at SS, hold +11.7 ps at FF, no router violation, and `signoff run --record` ended in `SIGNOFF PASS rodeo_ktls: 30 passed` (rebuilt 9 of 9 against `views-1.2/`, faults 3 of 3); every project check passed and failed on its bad input. `signoff run --release` on the same database at 92cbc95 then ended in `SIGNOFF PASS rodeo_ktls: 31 passed` (record 18 of 18 against `runs/signoff.csv`), so release 1.2 is signed off with the release bars. Run r17, `make signoff SIGNOFF_FLAGS=--release` of 92cbc95 in another clean clone, built the same database, DEF, GDS and netlist byte for byte, wrote release files equal to `views-1.2/`, ended in `SIGNOFF PASS rodeo_ktls: 31 passed` and passed every project check.
+Release 1.2 is the current design, and it is signed off with the release bars. Run r17, `make signoff
+SIGNOFF_FLAGS=--release` of 92cbc95 in a clean clone, ended in `SIGNOFF PASS rodeo_ktls: 31 passed` and passed every
+project check, with setup +12.8 ps at SS, hold +11.7 ps at FF and no router violation. It rebuilt run r16's database,
+GDS and netlist byte for byte, and release files equal to `views-1.2/`, which `make release` wrote from r16. r16's
+own `--record` and `--release` runs passed too (`runs/release_1_2.rst`).
 
 The GDS of each release (`views/`, `views-1.1/` and `views-1.2/`) holds the four kinds of SRAM and register-file
 macro (`fakeram_256x128`, `fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64`) as empty cells, because the
