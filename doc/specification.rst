@@ -570,6 +570,9 @@ Releases
        are unchanged.
    * - 1.1
      - Three errata of release 1.0 corrected by a logic ECO on its routed database
+   * - 1.2
+     - The five faults of release 1.1 repaired in the RTL, and Liberty models whose setup and hold arcs carry the 5%
+       on-chip variation, laid out again from the repaired sources on the same outline
 
 The errata of release 1.0 are all in the fetch port and the testbench. The time-out cleared the discard flag, so a
 stale echo beat handled in the cycle of a time-out was counted twice in STALE_FETCH, and a time-out cut short the
@@ -578,6 +581,5 @@ DMA never accepted stopped the engine with nothing visible to software. The test
 request only with the last four of a connection's eight checkpoints. In release 1.1 the fetch port follows the rules
 of section "Fetch port" above, and the testbench compares all eight checkpoints.
 
-Release 1.1 is a logic ECO on the routed database of release 1.0, not a new implementation. The sources of release
-1.0 are kept as they are, so make still rebuilds that database, and the changes to the RTL and the testbench are
-patches in ``eco/`` that make applies to a copy of the sources.
+Release 1.1 was a logic ECO on the routed database of release 1.0. Its scripts and patches stay in ``eco/``, outside
+the build, and run at the commit that the README names. make builds and lays out the sources in ``rtl/`` and ``tb/``.
