@@ -8,7 +8,7 @@ abstract: finish
 	@$(STAGE) 7_1_abstract $(VIEWS)/$(DESIGN_NAME).lef "$(FLOW_SCRIPTS)/abstract.tcl $(BUILD)/6_final.odb" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/abstract.tcl
 
-# one session a corner
+# one session a corner, which writes the corner's late model and then its early model
 define timing_model
 	@VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" SETTINGS="VIEW_LIB_FILES" $(STAGE) 7_2_model_$(1) $(VIEWS)/$(DESIGN_NAME)_$(1).lib \
 	  "$(FLOW_SCRIPTS)/timing_model.tcl $(VIEW_INPUTS)" \
@@ -53,8 +53,8 @@ model-match: models
 	  $(OPENROAD) scripts/model_match.tcl || status=1;) \
 	exit $$status
 
-# a fast model with the slow clock-to-output and an abstract one row short must fail both checks, and a slow model
-# written without the derates must fail the model match
+# a fast model with the slow clock-to-output and an abstract one row short must fail both checks, a slow model
+# written without the derates must fail the model match, and so must a slow early model that is the late one
 views-check-fails: view-files
 	@if VIEWS_EDIT=tests/cases/stale_views.tcl $(OPENROAD) scripts/check_views.tcl > $(BUILD)/logs/check_views_stale.log 2>&1; then \
 	  echo "check_views passed stale views"; exit 1; \
@@ -71,7 +71,13 @@ views-check-fails: view-files
 	  echo "model_match passed a slow model without derates"; exit 1; \
 	fi
 	@grep -m 3 "FAIL model ss: [^ ]* \(setup\|hold\) " $(BUILD)/logs/model_match_nominal.log
-	@echo "check_views and model_match failed on the stale views and model_match on the model without derates, as they must"
+	@if VIEWS_EDIT=tests/cases/late_as_early_model.tcl VIEW_CORNER=ss VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    $(OPENROAD) scripts/model_match.tcl > $(BUILD)/logs/model_match_late_as_early.log 2>&1; then \
+	  echo "model_match passed a slow early model that is the late one"; exit 1; \
+	fi
+	@grep -m 3 "FAIL model ss: [^ ]* early " $(BUILD)/logs/model_match_late_as_early.log
+	@echo "check_views and model_match failed on the stale views, and model_match on the model without derates and" \
+	  "on the late model as the early one, as they must"
 
 # the pin-order file, the abstract and the database pin by pin
 check-pin-order: abstract pin-order
@@ -95,7 +101,7 @@ RELEASE_COMMIT ?= $(shell git rev-parse HEAD)
 RELEASE_RUN ?= unnamed
 RELEASE = $(BUILD)/release
 # the folder of the committed views, one for each release
-RELEASE_DIR ?= views-1.2
+RELEASE_DIR ?= views-1.2.1
 NETLIST_WRITER ?= flow/scripts/finish.tcl
 
 define release_text
@@ -110,6 +116,9 @@ release-files: view-files gds
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ss.lib,flow/scripts/timing_model.tcl,/*, */)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_tt.lib,flow/scripts/timing_model.tcl,/*, */)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ff.lib,flow/scripts/timing_model.tcl,/*, */)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ss_early.lib,flow/scripts/timing_model.tcl,/*, */)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_tt_early.lib,flow/scripts/timing_model.tcl,/*, */)
+	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_ff_early.lib,flow/scripts/timing_model.tcl,/*, */)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME).v,$(NETLIST_WRITER),//,)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_func.sdc,flow/scripts/view_sdc.tcl,#,)
 	$(call release_text,$(VIEWS)/$(DESIGN_NAME)_shift.sdc,flow/scripts/view_sdc.tcl,#,)

@@ -119,24 +119,25 @@ foreach mode {func shift} {
   }
 }
 
-# timing models
+# timing models, late and early
 # each must read in OpenSTA, carry the block's pins, and be timed at its own corner, so that the fast model's
-# clock-to-output lies below the typical one and that below the slow one
+# clock-to-output lies below the typical one and that below the slow one, and each early model's below the late one
 set conditions {ss {0.63 100} tt {0.7 25} ff {0.77 0}}
 set outputs {}
-foreach corner {ss tt ff} {
-  set path $views/${design}_$corner.lib
+foreach model {ss tt ff ss_early tt_early ff_early} {
+  set corner [lindex [split $model _] 0]
+  set path $views/${design}_$model.lib
   if {[catch {read_liberty $path} message]} {
-    verdict 0 models "$corner does not read: $message"
+    verdict 0 models "$model does not read: $message"
     continue
   }
   set text [read_text $path]
   regexp {library \((\S+)\)} $text -> library
-  verdict [expr {[get_lib_cells -quiet $library/$design] ne ""}] models "$corner reads, cell $library/$design"
+  verdict [expr {[get_lib_cells -quiet $library/$design] ne ""}] models "$model reads, cell $library/$design"
   regexp {nom_voltage\s*:\s*(\S+);} $text -> voltage
   regexp {nom_temperature\s*:\s*(\S+);} $text -> temperature
   lassign [dict get $conditions $corner] corner_voltage corner_temperature
-  verdict [expr {$voltage == $corner_voltage && $temperature == $corner_temperature}] models "$corner at $voltage V and $temperature C"
+  verdict [expr {$voltage == $corner_voltage && $temperature == $corner_temperature}] models "$model at $voltage V and $temperature C"
 
   # pins, their arcs, and the clock-to-output at the smallest load
   # write_timing_model gives the supply ports as plain inputs, which the chip's timer leaves unconnected
@@ -155,34 +156,38 @@ foreach corner {ss tt ff} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
       dict lappend timed $pin $type
     } elseif {[regexp {^\s*values\("([-0-9.]+)} $line -> value] && $type eq "rising_edge"} {
-      if {![dict exists $outputs $corner $pin]} {
-        dict set outputs $corner $pin $value
+      if {![dict exists $outputs $model $pin]} {
+        dict set outputs $model $pin $value
       }
     }
   }
-  verdict [expr {[lsort -stride 2 $pins] eq [lsort -stride 2 $ports]}] models "$corner has [dict size $pins] pins with the ports' names and directions"
+  verdict [expr {[lsort -stride 2 $pins] eq [lsort -stride 2 $ports]}] models "$model has [dict size $pins] pins with the ports' names and directions"
   set untimed {}
   dict for {name direction} $pins {
     if {$direction eq "output" && ![dict exists $timed $name] && ![tied_output $name]} {
       lappend untimed $name
     }
   }
-  verdict [expr {![llength $untimed]}] models "$corner: [llength $untimed] outputs without an arc [lrange $untimed 0 4]"
+  verdict [expr {![llength $untimed]}] models "$model: [llength $untimed] outputs without an arc [lrange $untimed 0 4]"
 }
-foreach {faster slower} {ff tt tt ss} {
+foreach {faster slower} {ff tt tt ss ff_early tt_early tt_early ss_early ss_early ss tt_early tt ff_early ff} {
   set wrong {}
   set compared 0
   if {[dict exists $outputs $faster] && [dict exists $outputs $slower]} {
     dict for {pin value} [dict get $outputs $faster] {
       if {![dict exists $outputs $slower $pin]} continue
       incr compared
-      if {$value >= [dict get $outputs $slower $pin]} {
+      # an output reached by one path only has the same earliest and latest arrival
+      set same_corner [expr {$slower eq [lindex [split $faster _] 0]}]
+      set slower_value [dict get $outputs $slower $pin]
+      if {$value > $slower_value || (!$same_corner && $value == $slower_value)} {
         lappend wrong $pin
       }
     }
   }
+  set relation [expr {$slower eq [lindex [split $faster _] 0] ? "at most" : "below"}]
   verdict [expr {$compared > 0 && ![llength $wrong]}] models \
-    "$faster clock-to-output below $slower on [expr {$compared - [llength $wrong]}] of $compared outputs [lrange $wrong 0 4]"
+    "$faster clock-to-output $relation $slower on [expr {$compared - [llength $wrong]}] of $compared outputs [lrange $wrong 0 4]"
 }
 
 if {$failures} {

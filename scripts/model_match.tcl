@@ -76,7 +76,8 @@ if {[info exists ::env(VIEWS_EDIT)]} {
 set model $views/${design}_$corner.lib
 
 # flat arcs
-# setup = period - uncertainty - slack, hold = -slack - uncertainty, clock to output = period - uncertainty - slack
+# setup = period - uncertainty - slack, hold = -slack - uncertainty, clock to output = period - uncertainty - slack,
+# earliest clock to output = hold slack + hold uncertainty
 set flat {}
 set no_arc {}
 dict for {name clock} $port_clocks {
@@ -99,14 +100,20 @@ dict for {name clock} $port_clocks {
     if {$hold_slack ne "INF"} {
       dict set flat $name hold [expr {-$hold_slack - $hold_uncertainty}]
     }
-  } elseif {$setup_slack ne "INF"} {
-    dict set flat $name output [expr {$period - $setup_uncertainty - $setup_slack}]
+  } else {
+    if {$setup_slack ne "INF"} {
+      dict set flat $name output [expr {$period - $setup_uncertainty - $setup_slack}]
+    }
+    # the earliest arrival, from the hold slack against an output delay of zero
+    if {$hold_slack ne "INF"} {
+      dict set flat $name early [expr {$hold_slack + $hold_uncertainty}]
+    }
   }
 }
 
 # model arcs, worst of rise and fall, outputs at the external load
 # the check arcs carry the block's derates, and the chip derates the clock-to-output arcs as those of any cell, so
-# they are compared at the SDC's global late cell derate
+# the late model's are compared at the SDC's global late cell derate, and the early model's at its early one
 proc interpolate {indices values load} {
   set last [expr {[llength $indices] - 1}]
   for {set i 0} {$i < $last - 1 && [lindex $indices $i+1] < $load} {incr i} {}
@@ -116,16 +123,23 @@ proc interpolate {indices values load} {
   set y1 [lindex $values $i+1]
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
-set file [open $model]
-set text [read $file]
-close $file
+proc read_model {path} {
+  if {![file exists $path]} {
+    puts "FAIL model $::corner: no model $path"
+    exit 1
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+set early_model $views/${design}_${corner}_early.lib
 set kinds {setup_rising setup hold_rising hold rising_edge output}
 set arcs {}
-set early_outputs {}
 set pin ""
 set kind ""
 set table ""
-foreach line [split $text \n] {
+foreach line [split [read_model $model] \n] {
   if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} continue
   if {[regexp {^\s*related_pin\s*:\s*"?([^";]+)} $line -> related]} continue
   if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
@@ -142,15 +156,32 @@ foreach line [split $text \n] {
     set values [split [string map {" " ""} $values] ,]
     set value [lindex $values 0]
     if {$kind eq "output"} {
-      set nominal [interpolate $indices $values $external_load]
-      set value [expr {$late_cell_derate * $nominal}]
-      set early [expr {$early_cell_derate * $nominal}]
-      if {![dict exists $early_outputs $pin] || $early < [dict get $early_outputs $pin]} {
-        dict set early_outputs $pin $early
-      }
+      set value [expr {$late_cell_derate * [interpolate $indices $values $external_load]}]
     }
     if {![dict exists $arcs $pin $kind] || $value > [dict get $arcs $pin $kind]} {
       dict set arcs $pin $kind $value
+    }
+  }
+}
+
+# the early model's clock-to-output arcs, earliest of rise and fall, at the external load and the early derate
+set pin ""
+set type ""
+set table ""
+foreach line [split [read_model $early_model] \n] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set type ""
+    continue
+  }
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} continue
+  if {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table]} continue
+  if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> indices]} {
+    set indices [split [string map {" " ""} $indices] ,]
+  } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+    set values [split [string map {" " ""} $values] ,]
+    set value [expr {$early_cell_derate * [interpolate $indices $values $external_load]}]
+    if {![dict exists $arcs $pin early] || $value < [dict get $arcs $pin early]} {
+      dict set arcs $pin early $value
     }
   }
 }
@@ -159,12 +190,12 @@ foreach line [split $text \n] {
 # the specification allows 3% of the arc or 10 ps, whichever is larger
 set failures 0
 set compared 0
-set worst {setup {0 ""} hold {0 ""} output {0 ""}}
-set counts {setup 0 hold 0 output 0}
+set worst {setup {0 ""} hold {0 ""} output {0 ""} early {0 ""}}
+set counts {setup 0 hold 0 output 0 early 0}
 set listing {}
 set compared_ports {}
 foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $arcs]]]] {
-  foreach kind {setup hold output} {
+  foreach kind {setup hold output early} {
     set in_flat [dict exists $flat $name $kind]
     set in_model [dict exists $arcs $name $kind]
     if {!$in_flat && !$in_model} continue
@@ -234,8 +265,9 @@ set buses {}
 dict for {name kinds} $compared_ports {
   dict lappend buses [list [regsub {\[\d+\]$} $name ""] $kinds] $name
 }
-puts [format "%s: %d arcs compared (setup %d, hold %d, clock to output %d) on %d ports, each listed in %s" $corner \
-  $compared [dict get $counts setup] [dict get $counts hold] [dict get $counts output] [dict size $compared_ports] $report]
+puts [format "%s: %d arcs compared (setup %d, hold %d, clock to output %d, earliest clock to output %d) on %d ports,\
+  each listed in %s" $corner $compared [dict get $counts setup] [dict get $counts hold] [dict get $counts output] \
+  [dict get $counts early] [dict size $compared_ports] $report]
 foreach key [lsort -dictionary -index 0 [dict keys $buses]] {
   lassign $key bus kinds
   puts [format "%s:   %-18s %3d ports  %s" $corner $bus [llength [dict get $buses $key]] [join $kinds ", "]]
@@ -247,47 +279,6 @@ foreach name [lsort -dictionary [dict keys $no_arc]] {
 dict for {kind found} $worst {
   puts [format "%s %s: largest difference %.1f ps (%s)" $corner $kind {*}$found]
 }
-# the early side of the clock-to-output arcs, reported and not judged: the chip's hold analysis takes the model's
-# one table at its early cell derate, while the flat block's earliest arrival at each output (its hold slack against
-# an output delay of zero, plus the hold uncertainty) can be shorter; the integration notes give the chip's margin
-set early_report $::env(BUILD)/reports/early_outputs_$corner.txt
-if {[info exists ::env(VIEWS_EDIT)]} {
-  set early_report $views/early_outputs_$corner.txt
-}
-set early_rows {}
-set early_worst {0.0 ""}
-set early_short 0
-foreach name [lsort -dictionary [dict keys $early_outputs]] {
-  if {![dict exists $port_clocks $name]} continue
-  set hold_slack [get_property [get_ports $name] slack_min]
-  if {$hold_slack eq "INF"} {
-    puts "FAIL model $corner: output $name has a clock-to-output arc in the model and no early path in the flat block"
-    incr failures
-    continue
-  }
-  set flat_early [expr {$hold_slack + [dict get $uncertainty hold]}]
-  set model_early [dict get $early_outputs $name]
-  set shortfall [expr {$model_early - $flat_early}]
-  if {$shortfall > [lindex $early_worst 0]} {
-    set early_worst [list $shortfall $name]
-  }
-  if {$shortfall > max(10.0, 0.03 * abs($flat_early))} {
-    incr early_short
-  }
-  lappend early_rows [format "%-22s %11.1f %11.1f %9.1f" $name $model_early $flat_early $shortfall]
-}
-if {![llength $early_rows]} {
-  puts "FAIL model $corner: no clock-to-output arc to compare on its early side"
-  incr failures
-}
-set file [open $early_report w]
-puts $file [format "%-22s %11s %11s %9s" port model_early flat_early above_ps]
-puts $file [join $early_rows \n]
-close $file
-puts [format "note: %s early clock-to-output: on %d of %d outputs the model at the %.2f early derate lies above the\
-  flat block's earliest arrival by more than 3%% or 10 ps, by up to %.1f ps (%s); not judged, listed in %s" \
-  $corner $early_short [llength $early_rows] $early_cell_derate {*}$early_worst $early_report]
-
 if {!$compared || $failures} {
   puts "FAIL model $corner: $failures of $compared arcs differ from the flat block"
   exit 1

@@ -105,6 +105,13 @@ says = "FAIL model ss: out_tdata[5] output"
 needs = ["build/rodeo_ktls/6_final.odb", "build/rodeo_ktls/6_final.spef"]
 
 [[fault]]
+name = "late_early_arc"
+build = "tclsh tests/cases/slow_output_arc.tcl build/rodeo_ktls/views/rodeo_ktls_ss_early.lib out_tvalid"
+command = "make -o finish model-match MODEL_CORNERS=ss"
+says = "FAIL model ss: out_tvalid early"
+needs = ["build/rodeo_ktls/6_final.odb", "build/rodeo_ktls/6_final.spef"]
+
+[[fault]]
 name = "moved_east_pin"
 build = "openroad -no_init -no_splash -exit tests/cases/move_east_pin_in_database.tcl"
 command = "make -o finish check-pin-order"
@@ -120,39 +127,51 @@ needs = ["build/rodeo_ktls/6_final.odb"]
 
 # the committed views against the files that make signoff writes again into build/rodeo_ktls/release (make release-files)
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls.lef"
+committed = "views-1.2.1/rodeo_ktls.lef"
 built = "build/rodeo_ktls/release/rodeo_ktls.lef"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls_ss.lib"
+committed = "views-1.2.1/rodeo_ktls_ss.lib"
 built = "build/rodeo_ktls/release/rodeo_ktls_ss.lib"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls_tt.lib"
+committed = "views-1.2.1/rodeo_ktls_tt.lib"
 built = "build/rodeo_ktls/release/rodeo_ktls_tt.lib"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls_ff.lib"
+committed = "views-1.2.1/rodeo_ktls_ff.lib"
 built = "build/rodeo_ktls/release/rodeo_ktls_ff.lib"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls.v"
+committed = "views-1.2.1/rodeo_ktls_ss_early.lib"
+built = "build/rodeo_ktls/release/rodeo_ktls_ss_early.lib"
+
+[[rebuilt]]
+committed = "views-1.2.1/rodeo_ktls_tt_early.lib"
+built = "build/rodeo_ktls/release/rodeo_ktls_tt_early.lib"
+
+[[rebuilt]]
+committed = "views-1.2.1/rodeo_ktls_ff_early.lib"
+built = "build/rodeo_ktls/release/rodeo_ktls_ff_early.lib"
+
+[[rebuilt]]
+committed = "views-1.2.1/rodeo_ktls.v"
 built = "build/rodeo_ktls/release/rodeo_ktls.v"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls_func.sdc"
+committed = "views-1.2.1/rodeo_ktls_func.sdc"
 built = "build/rodeo_ktls/release/rodeo_ktls_func.sdc"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls_shift.sdc"
+committed = "views-1.2.1/rodeo_ktls_shift.sdc"
 built = "build/rodeo_ktls/release/rodeo_ktls_shift.sdc"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls_pin_order.txt"
+committed = "views-1.2.1/rodeo_ktls_pin_order.txt"
 built = "build/rodeo_ktls/release/rodeo_ktls_pin_order.txt"
 
 [[rebuilt]]
-committed = "views-1.2/rodeo_ktls.gds.gz"
+committed = "views-1.2.1/rodeo_ktls.gds.gz"
 built = "build/rodeo_ktls/release/rodeo_ktls.gds.gz"
 
 # the block's own grid stays under the chip's M8 and M9

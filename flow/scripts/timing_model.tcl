@@ -36,8 +36,8 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 # check arcs with the derates
 # write_timing_model sets the SDC's derates aside, so each setup and hold arc is timed again here with them, in the
 # margins that write_timing_model forms (late data against the early clock for setup, the reverse for hold). the
-# clock-to-output arcs stay nominal, because one table serves the chip's early and late analysis, and the chip
-# derates them as it does any cell
+# clock-to-output arcs stay nominal, and the chip derates them as it does any cell: its late analysis reads this
+# model's latest arrivals, its early analysis the early model below
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -108,6 +108,97 @@ foreach line [split $text \n] {
   lappend lines $line
 }
 puts "$corner: $replaced check arcs taken with the derates"
+
+# early model
+# write_timing_model gives each output the latest path from its clock. the early model is the same model with each
+# clock-to-output table taken from the earliest path instead, without derates like the late one, at each load of
+# the table; the chip reads it for its early (hold) analysis. the port loads reach the reduced nets only once the
+# parasitics are read again, so each load costs one reading
+unset_timing_derate
+set outputs {}
+set pin ""
+set related ""
+set type ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set type ""
+  }
+  regexp {^\s*related_pin\s*:\s*"?([^";]+)} $line -> related
+  regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+  if {$type eq "rising_edge" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> indices]} {
+    set indices [lmap value [split $indices ,] {string trim $value}]
+    if {[dict exists $outputs $pin] && [dict get $outputs $pin] ne [list $related $indices]} {
+      error "output $pin has clock-to-output arcs from more than one clock or on more than one table index"
+    }
+    dict set outputs $pin [list $related $indices]
+  }
+}
+if {![dict size $outputs]} {
+  error "no clock-to-output arc in $model.partial"
+}
+set loads [lsort -unique -real [concat {*}[lmap {name arc} $outputs {lindex $arc 1}]]]
+set source_clocks {}
+dict for {name ports} $clock_ports {
+  foreach port $ports {
+    dict set source_clocks $port $name
+  }
+}
+# early(pin edge quantity) is the list over the loads: cell delay or transition, in ps
+set early {}
+foreach load $loads {
+  set_load -pin_load $load [all_outputs]
+  read_spef $::env(BUILD)/6_final.spef
+  dict for {name arc} $outputs {
+    lassign $arc related
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -path_delay min -from [get_clocks [dict get $source_clocks $related]] -${edge}_to $port]
+      if {![llength $ends]} {
+        error "no earliest $edge path from $related to $name at a load of $load fF"
+      }
+      set end [lindex $ends 0]
+      # both clocks rise at time zero, so a path's arrival is its clock-to-output
+      dict lappend early [list $name $edge delay] [format %.5f [sta::time_sta_ui [[$end path] arrival]]]
+      dict lappend early [list $name $edge slew] [format %.5f [sta::time_sta_ui [[$end vertex] slew $edge min]]]
+    }
+  }
+}
+
+set early_lines {}
+set pin ""
+set type ""
+set table ""
+set early_tables 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set type ""
+  }
+  regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+  regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table
+  if {[regexp {^library \(} $line]} {
+    set line "library ($::env(DESIGN_NAME)_${corner}_early) \{"
+  } elseif {$type eq "rising_edge" && [regexp {^(\s*values\(")[^"]*("\).*)$} $line -> head tail]} {
+    set quantity [dict get {cell_rise {rise delay} cell_fall {fall delay} rise_transition {rise slew} fall_transition {fall slew}} $table]
+    set values {}
+    foreach index [lindex [dict get $outputs $pin] 1] {
+      lappend values [lindex [dict get $early [list $pin {*}$quantity]] [lsearch -real $loads $index]]
+    }
+    set line $head[join $values ,]$tail
+    incr early_tables
+  }
+  lappend early_lines $line
+}
+if {$early_tables != 4 * [dict size $outputs]} {
+  error "$early_tables early tables written for [dict size $outputs] outputs, not four each"
+}
+puts "$corner: early model with the earliest clock-to-output of [dict size $outputs] outputs at [llength $loads] loads"
+
+# the early model first, so that a late model on disk means both were written
+set early_model $::env(BUILD)/views/$::env(DESIGN_NAME)_${corner}_early.lib
+set file [open $early_model.partial w]
+puts -nonewline $file [join $early_lines \n]
+close $file
+file rename -force $early_model.partial $early_model
 
 set file [open $model.partial w]
 puts -nonewline $file [join $lines \n]
