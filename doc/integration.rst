@@ -130,18 +130,18 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed macro into ``build/rodeo_ktls/views``: the abstract LEF, a
-Liberty timing model for each of SS, TT and FF, the netlist, the extracted SPEF, an SDC for each of the modes
-``func`` and ``shift``, and the pin-order file. Every signal port but ``clk`` and ``lite_clk`` is buffered inside the macro by a BUFx4, so
-the models hold for any wire that the chip attaches.
+late and an early Liberty timing model for each of SS, TT and FF, the netlist, the extracted SPEF, an SDC for each of
+the modes ``func`` and ``shift``, and the pin-order file. Every signal port but ``clk`` and ``lite_clk`` is buffered
+inside the macro by a BUFx4, so the models hold for any wire that the chip attaches.
 
-Each model was written in a session with only its own corner loaded, from the constraints without the port driving
-cells, because the chip times its own drivers. The corners are those of the ASAP7 cell libraries:
+Each corner's two models were written in a session with only that corner loaded, from the constraints without the
+port driving cells, because the chip times its own drivers. The corners are those of the ASAP7 cell libraries:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20
 
-   * - Model
+   * - Models
      - Supply
      - Temperature
    * - SS
@@ -157,59 +157,79 @@ cells, because the chip times its own drivers. The corners are those of the ASAP
 The setup and hold arcs of the models carry the on-chip variation that the macro is signed off with. Each is timed
 on the flat macro with the 5% early and late derates of its constraints, the late data path against the early clock
 path for setup and the reverse for hold, so the chip must not derate the macro's timing checks
-(``set_timing_derate -cell_check``). The clock-to-output arcs are nominal, the latest path to each output without
-derates, because one table serves both the early and the late analysis. The chip therefore applies the 5% early and
-late cell-delay derates to the macro as one cell, as it does for the SRAMs, and these reach only the clock-to-output
-arcs; the early side needs the allowance given below. The chip's own cells and nets, the clock
-tree up to the macro's clock pins included, take the chip's derates as usual.
+(``set_timing_derate -cell_check``).
 
-The SRAM and register file macros have a typical view only, at 0.70 V and 25 C, so the SS and FF models hold these
-macros' delays at their typical values. Every figure
-of the models that passes through a macro (the key, checkpoint and connection-state reads, and the payload FIFO) is
-therefore an estimate. ``make model-match`` times the flat macro as sign-off does, with the derates, and compares
-each model with it against the specification's 3% or 10 ps, the clock-to-output arcs at the 5% late cell-delay
-derate that the chip applies to them.
-It lists every arc that it compared in ``build/rodeo_ktls/reports/model_match_CORNER.txt``, and prints the counts by
-kind and by bus together with every port that has no arc and the reason. ``MODEL_CORNERS`` (by default
-``ss tt ff``) names the corners that it compares.
-
-Each clock-to-output arc is the latest path to its output, so the early side of the chip's analysis, which takes
-the same table at its 5% early derate, holds the macro's outputs later than the flat macro can drive them. The
-handshake outputs differ the most, because the reset synchronizers and the engine enable gate them. On r16 at SS, the
-latest path to ``out_tvalid`` starts at the ``clk`` reset synchronizer and the earliest at the output's own register,
-and those to ``seg_tready`` at the engine enable and at the intake's skid register. ``make model-match`` reports,
-without judging it, how far each model's early arc lies above the flat macro's earliest arrival at each output (its
-hold slack against an output delay of zero, plus the hold uncertainty), in
-``build/rodeo_ktls/reports/early_outputs_CORNER.txt``. On release 1.2's database (run r16) the largest differences
-are:
+The clock-to-output arcs are nominal, without derates, and differ between the two models of a corner:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 30
+   :widths: 28 36 36
+
+   * - Model
+     - Clock-to-output arcs
+     - The chip's analysis that reads it
+   * - ``rodeo_ktls_ss.lib``, ``rodeo_ktls_tt.lib``, ``rodeo_ktls_ff.lib``
+     - The latest path to each output, as ``write_timing_model`` gives it
+     - Late (setup), at the chip's 5% late cell-delay derate; in OpenSTA ``read_liberty -max``
+   * - ``rodeo_ktls_ss_early.lib``, ``rodeo_ktls_tt_early.lib``, ``rodeo_ktls_ff_early.lib``
+     - The earliest path to each output from its clock, timed on the flat macro at each load of the table
+     - Early (hold), at the chip's 5% early cell-delay derate; in OpenSTA ``read_liberty -min``
+
+The early model is otherwise the late one: the same pins, setup and hold arcs and clock-tree arcs, under the library
+name ``rodeo_ktls_CORNER_early``. Both models' clock-to-output arcs run from the macro's clock pin and hold the
+macro's clock tree, so the chip times them with propagated clocks; with ideal clocks OpenSTA takes the models'
+clock-tree arcs off them (run record of release 1.2.1). The chip applies its 5% early and late cell-delay derates to the macro as one cell,
+as it does for the SRAMs, and these reach only the clock-to-output arcs. The chip's own cells and nets, the clock
+tree up to the macro's clock pins included, take the chip's derates as usual. The earliest and latest paths differ
+most at the handshake outputs, because the reset synchronizers and the engine enable gate them: at SS the latest path
+to ``out_tvalid`` starts at the ``clk`` reset synchronizer and the earliest at the output's own register, and those
+to ``seg_tready`` at the engine enable and at the intake's skid register. With the derates, the latest arrival at
+``out_tvalid`` is 702.0 ps and the earliest 440.1 ps, and at ``seg_tready`` 682.7 and 425.7 ps (run r18).
+
+The SRAM and register file macros have a typical view only, at 0.70 V and 25 C, so the SS and FF models hold these
+macros' delays at their typical values. Every figure of the models that passes through a macro (the key, checkpoint
+and connection-state reads, and the payload FIFO) is therefore an estimate. ``make model-match`` times the flat macro
+as sign-off does, with the derates, and compares each model with it against the specification's 3% or 10 ps: the
+setup and hold arcs as they stand, the late model's clock-to-output arcs at the 5% late cell-delay derate against the
+latest arrival at each output, and the early model's at the 5% early derate against the earliest arrival (the hold
+slack against an output delay of zero, plus the hold uncertainty). It lists every arc that it compared in
+``build/rodeo_ktls/reports/model_match_CORNER.txt``, and prints the counts by kind and by bus together with every port
+that has no arc and the reason. ``MODEL_CORNERS`` (by default ``ss tt ff``) names the corners that it compares. On
+release 1.2.1's views (run r18), each corner compares 1,328 arcs and all pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
 
    * - Corner
-     - Largest
-     - Data buses (``out_tdata``, ``axil_rdata``, ``scan_out``)
+     - Setup (340)
+     - Hold (340)
+     - Latest clock-to-output (324)
+     - Earliest clock-to-output (324)
    * - SS
-     - 183.7 ps, ``seg_tready``; 182.8 ps, ``out_tvalid``
-     - up to 17.7 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 11.3 ps (``scan_out[2]``, within 3%)
+     - 0.2 ps
    * - TT
-     - 140.7 ps, ``out_tvalid``; 134.0 ps, ``seg_tready``
-     - up to 11.7 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 7.8 ps
+     - 0.1 ps
    * - FF
-     - 114.9 ps, ``out_tvalid``; 106.4 ps, ``seg_tready``
-     - up to 8.8 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 5.8 ps
+     - 0.1 ps
 
-The chip's hold check on a path that starts at one of the macro's outputs must therefore allow for that output's
-figure, for example as hold uncertainty on the path or by timing those paths against the flat macro (its netlist and
-SPEF). The models carry no early arc of their own.
+The figures are the largest differences of each kind.
 
 Release
 ~~~~~~~
 
 ``make release`` copies the views that the chip receives into a folder of the repository, one for each release:
-``views/`` for release 1.0.1, ``views-1.1/`` for release 1.1 and ``views-1.2/`` for release 1.2 (``RELEASE_DIR``, by
-default ``views-1.2``). The files are first written to the build folder's ``release``, where sign-off compares them
+``views/`` for release 1.0.1, ``views-1.1/`` for release 1.1, ``views-1.2/`` for release 1.2 and ``views-1.2.1/`` for
+release 1.2.1 (``RELEASE_DIR``, by default ``views-1.2.1``). The files are first written to the build folder's ``release``, where sign-off compares them
 with the committed ones.
 
 .. list-table::
@@ -223,7 +243,10 @@ with the committed ones.
      - Abstract
      - ``flow/scripts/abstract.tcl``
    * - ``rodeo_ktls_ss.lib``, ``rodeo_ktls_tt.lib``, ``rodeo_ktls_ff.lib``
-     - Liberty timing models
+     - Liberty timing models for the late analysis
+     - ``flow/scripts/timing_model.tcl``
+   * - ``rodeo_ktls_ss_early.lib``, ``rodeo_ktls_tt_early.lib``, ``rodeo_ktls_ff_early.lib``
+     - Liberty timing models for the early analysis
      - ``flow/scripts/timing_model.tcl``
    * - ``rodeo_ktls.v``
      - Netlist
@@ -290,3 +313,11 @@ GDS are written again from the new database. It changes what is seen at the port
   segment with a bad header leaves as an error with HEADER_BAD set.
 - A segment that ends exactly at a record's first tag byte, or whose zeroed last beat follows the end of a record's
   data, no longer stalls the next context load or retransmission.
+
+Changes in release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 adds the three early models to release 1.2's views, written from the same database (run r16). The
+other files of ``views-1.2.1/`` equal those of ``views-1.2/`` byte for byte. The chip's early (hold)
+analysis reads the early model of each corner in place of the late one, and needs no allowance of its own for the
+macro's outputs.

@@ -573,6 +573,10 @@ Releases
    * - 1.2
      - The five faults of release 1.1 repaired in the RTL, and Liberty models whose setup and hold arcs carry the 5%
        on-chip variation, laid out again from the repaired sources on the same outline
+   * - 1.2.1
+     - The Liberty models of release 1.2 written again from its database, with an early model at each corner that
+       gives the earliest clock-to-output of each output for the chip's hold analysis. The design and the other views
+       are unchanged.
 
 The errata of release 1.0 are all in the fetch port and the testbench. The time-out cleared the discard flag, so a
 stale echo beat handled in the cycle of a time-out was counted twice in STALE_FETCH, and a time-out cut short the

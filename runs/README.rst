@@ -217,6 +217,16 @@ Each run below decided something about the flow or the design, and its record gi
      - 0
      - 11,082
      - 86,831
+   * - `release_1_2_1 <release_1_2_1.rst>`_
+     - r18
+     - release 1.2.1: views written again on r16's database with the early models, ``make signoff SIGNOFF_FLAGS=--release`` SIGNOFF PASS (31), 1,328 model arcs per corner within 3% or 10 ps
+     - +0.013 (r16's database)
+     - 0.0
+     - +0.012 at FF
+     - 0
+     - 0
+     - 11,082
+     - 86,831
 
 Hold is taken at the fast corner before the clock tree, and is repaired after it. The figures of r9 to r12 are those
 of their sign-off runs, on extracted parasitics and propagated clocks. r9's setup figure after the ECO is the flow's,

@@ -9,16 +9,29 @@ macro, `rodeo_ktls`, at 1.0 GHz with seven SRAM macros, and the chip places sixt
 
 The picture is the finished database of run r16 (macros green, pin-edge channels orange, M7 wires blue, pins red).
 
-Release 1.2 is the current design, and it is signed off with the release bars. Run r17, `make signoff
-SIGNOFF_FLAGS=--release` of 92cbc95 in a clean clone, ended in `SIGNOFF PASS rodeo_ktls: 31 passed` and passed every
-project check, with setup +12.8 ps at SS, hold +11.7 ps at FF and no router violation. It rebuilt run r16's database,
-GDS and netlist byte for byte, and release files equal to `views-1.2/`, which `make release` wrote from r16. r16's
-own `--record` and `--release` runs passed too (`runs/release_1_2.rst`).
+Release 1.2.1 is the current release, and it is signed off with the release bars: release 1.2's layout (run r16)
+with its views written again and early Liberty models added, which give the chip's hold analysis the earliest
+clock-to-output of each output. Run r18, `make signoff SIGNOFF_FLAGS=--release` of 914b2ec on r16's database, ended in
+`SIGNOFF PASS rodeo_ktls: 31 passed` (12 release files rebuilt, 4 faults) and passed every project check; the model
+match passes 1,328 arcs at each corner, the early clock-to-output arcs within 0.2 ps. The layout is release 1.2's:
+setup +12.8 ps at SS, hold +11.7 ps at FF and no router violation, rebuilt byte for byte from a clean clone by run r17
+(`runs/release_1_2.rst`, `runs/release_1_2_1.rst`).
 
-The GDS of each release (`views/`, `views-1.1/` and `views-1.2/`) holds the four kinds of SRAM and register-file
+The GDS of each release (`views/`, `views-1.1/`, `views-1.2/` and `views-1.2.1/`) holds the four kinds of SRAM and register-file
 macro (`fakeram_256x128`, `fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64`) as empty cells, because the
 ASAP7 kit has their LEF abstracts but no layout. The chip must put in their place the layouts of the real memories,
 with the footprints and pins of those abstracts. The block's DRC and LVS saw no geometry inside them.
+
+## Release 1.2.1
+
+Release 1.2.1 changes the views, their scripts and documents only, not the layout. In release 1.2 each output's
+clock-to-output arc was the latest path, and the chip's hold analysis read the same table at its early derate, up to
+183.7 ps later than the flat macro's earliest arrival at SS (`seg_tready`). `flow/scripts/timing_model.tcl` now
+writes beside each corner's model an early model, `rodeo_ktls_CORNER_early.lib`, whose clock-to-output tables hold the
+earliest path at each load, and the chip reads it for its early analysis (integration notes, section "Views").
+`make model-match` judges the early arcs at the early derate against the flat macro's earliest arrival, within 3% or
+10 ps, and fails on the late model given as the early one (`tests/cases/late_as_early_model.tcl`) and on an early arc
+30 ps late (sign-off fault `late_early_arc`). `make release` wrote `views-1.2.1/` from r16's database (run r18).
 
 ## Release 1.2
 
@@ -46,6 +59,7 @@ stay in its own folder.
 |---|---|---|---|
 | 1.0.1 | `views/` | `make signoff` of df726eb (runs r11 and r12, `runs/closure.rst`, `runs/rebuild.rst`) | SIGNOFF PASS, 31 checks passed, run r12 |
 | 1.1 | `views-1.1/` | `make signoff` of c147e4d, which also builds the logic ECO of release 1.1 on release 1.0's database (`make eco-signoff`; run r15, `runs/release_1_1.rst`, and `runs/logic_eco.rst`) | SIGNOFF PASS of both levels, `rodeo_ktls` 31 and `rodeo_ktls_eco` 32 checks passed, run r15 |
+| 1.2 | `views-1.2/` | `make signoff` of 92cbc95 (runs r16 and r17, `runs/release_1_2.rst`) | SIGNOFF PASS with the release bars, 31 checks passed, runs r16 and r17 |
 
 Release 1.1's ECO scripts and patches (`eco/`) and its sign-off level (`signoff/rodeo_ktls_eco.toml` with the locked
 `signoff/rodeo_ktls_eco.limits.toml`) stay in the tree as they were at c147e4d. They are no longer part of the build
@@ -103,19 +117,13 @@ macro is an estimate, because those macros have a typical view only.
 | Outline | 32,473 um2 at most, fixed at RTL freeze | 187.92 x 172.80 um (32,473 um2) | sign-off of r16 |
 | Utilization at the start | 56% | 55.6% of the frozen core at the floorplan, 59% with the tree and repairs | r16 |
 | Planned size | 100,000 cells at most | 79,347 after synthesis besides the seven macros, 86,831 in the finished database | sign-off of r16 |
-| Liberty models (SS, TT, FF) against the routed macro with its 5% OCV | 3% or 10 ps | 1,004 arcs pass at each corner (setup and hold 0.0 ps, clock-to-output 11.3 ps at SS, within 3%); on the early side of the clock-to-output arcs 313, 282 and 9 outputs differ by more, up to 183.7 ps at SS (Open items) | `make model-match`, r16 |
+| Liberty models (SS, TT, FF) against the routed macro with its 5% OCV | 3% or 10 ps | 1,328 arcs pass at each corner: setup and hold 0.0 ps, latest clock-to-output (late models) 11.3 ps at SS (within 3%), earliest clock-to-output (early models) 0.2 ps | `make model-match`, r18 |
 
 The SDC sets no slew limit, so the project has no clock-slew script of its own; sign-off's clocks check reads the
 slew at every clock pin.
 
 ## Open items
 
-- A model's clock-to-output arc is the latest path to its output, and one table serves the chip's early and late
-  analysis, so a hold check at the chip on a path from the macro's outputs is optimistic unless the chip allows for
-  the difference. On r16 the flat macro's earliest arrival lies below the model's early arc (5% early derate) by up
-  to 183.7 ps at SS (313 of 324 outputs beyond 3% or 10 ps), 140.7 ps at TT (282) and 114.9 ps at FF (9), the most
-  on `seg_tready` and `out_tvalid`. `make model-match` judges the late side and reports the early side for each
-  output, and the integration notes (section "Views") give the allowance. The models carry no early arc.
 - The AXI4-Lite port cannot keep a write that it answers in the `lite_clk` cycle in which `rst_n` is first sampled
   low. At that edge only the `clk` synchronizer's first stage has seen the reset, and no logic may read that stage,
   so the write is launched, takes effect one `clk` edge later and is then reset with the registers (FETCH_TIMEOUT reads
@@ -165,8 +173,8 @@ slew at every clock pin.
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project writes, among them the bad inputs that its checks must fail on |
-| `views-1.2/` | The hand-off views of release 1.2, written by `make release` from the signed-off database of run r16 |
-| `views/`, `views-1.1/` | The hand-off views of releases 1.0.1 and 1.1 (section "Earlier releases") |
+| `views-1.2.1/` | The hand-off views of release 1.2.1, written by `make release` from the signed-off database of run r16 (run r18) |
+| `views/`, `views-1.1/`, `views-1.2/` | The hand-off views of releases 1.0.1, 1.1 and 1.2 (section "Earlier releases") |
 | `eco/` | Release 1.1's patches, changed-cone script and logic-ECO stages, which run at c147e4d and are outside the build and CI |
 
 ## Tools
@@ -191,10 +199,10 @@ placed database. Other targets:
 | `make place` | Synthesis and the stages through placement, into `build/rodeo_ktls` |
 | `make gds` | The clock tree, global and detailed routing, the ECO, fill and extraction, and the GDS |
 | `make signoff` | From a clean checkout: the GDS, the feed points, the release files, `signoff run` on everything, the hand-off views, and the project's own checks (clock tree, SLVT share, scan shift, four-state reset, outline, feed points, views, model match, pin order, the ECO's lookup), each also seen to fail on a bad input; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` runs with the release bars |
-| `make views` | The hand-off views in `build/rodeo_ktls/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin-order file |
-| `make model-match` | Each Liberty model against the flat routed macro at its corner, timed with its derates, and a report of the early side of each clock-to-output arc |
+| `make views` | The hand-off views in `build/rodeo_ktls/views`: LEF, a late and an early Liberty model at SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin-order file |
+| `make model-match` | Each corner's late and early Liberty models against the flat routed macro at that corner, timed with its derates |
 | `make check-pin-order` | The pin-order file, the abstract and the database against each other, and every east stream pin against its west partner |
-| `make release RELEASE_RUN=NAME` | The hand-off views of the routed database into `views-1.2/` (`RELEASE_DIR`), each text file headed by its generator, commit and run |
+| `make release RELEASE_RUN=NAME` | The hand-off views of the routed database into `views-1.2.1/` (`RELEASE_DIR`), each text file headed by its generator, commit and run |
 | `make bench` | The top-level testbench outside sign-off |
 | `make unit` | The unit testbenches |
 | `make model` | The Murphi models (outside CI) |
